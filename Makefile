@@ -38,9 +38,13 @@ $(BUILD)/%/synth.done: FORCE
 	  $(call rtl_files,$*),$(BUILD)/$*/synth.v,LEVEL=$* BUILD_DIR=$(BUILD)/$* OUTPUT=$(BUILD)/$*/synth.v \
 	  RTL_FILES="$(call rtl_files,$*)" yosys -c flow/synth.tcl)
 
-# floorplan, with pins and tap cells; the top places the partition by its views
-$(BUILD)/mcr_top/floorplan.done: $(BUILD)/mcr_port/views.done
-views_mcr_top := $(BUILD)/mcr_port/views.done
+# Floorplan, with pins and tap cells. The top places the partition by its routed views, or by
+# its placed ones with PORT_VIEWS=views.
+PORT_VIEWS ?= final
+PORT_DONE ?= $(BUILD)/mcr_port/$(PORT_VIEWS).done
+$(BUILD)/mcr_top/floorplan.done: $(PORT_DONE)
+views_mcr_top := $(BUILD)/mcr_port/$(PORT_VIEWS).done
+export BLOCK_VIEWS := $(PORT_VIEWS)
 
 $(BUILD)/%/floorplan.done: $(BUILD)/%/synth.done FORCE
 	$(call stage,$*,floorplan,$< flow/$*/floorplan.tcl $(common_inputs) $(views_$*),$(BUILD)/$*/floorplan.odb,\
@@ -101,12 +105,45 @@ abstract-mcr_port: $(BUILD)/mcr_port/views.done ;
 report-%: $(BUILD)/%/report.done ;
 picture-%: runs/%-place.png ;
 
+# Whole sign-off: both levels rebuilt to GDS, the command on each, and the project's own
+# checks with their bad cases. The partition's run can go while the top is built (make -j2),
+# and the top's follows it, since its levels check reads the partition's report. Every part
+# runs whatever the others gave, and the target fails if any part failed. RECORD=--record
+# renews runs/signoff.csv.
+RECORD ?=
+.PHONY: signoff signoff-mcr_port signoff-mcr_top signoff-scripts
+signoff: signoff-mcr_port signoff-mcr_top
+	@$(MAKE) --no-print-directory signoff-scripts; scripts=$$?; \
+	failed=""; for level in mcr_port mcr_top; do \
+	  grep "^SIGNOFF" $(BUILD)/logs/signoff-$$level.log; \
+	  [ -f $(BUILD)/logs/signoff-$$level.failed ] && failed="$$failed $$level"; \
+	done; [ $$scripts -eq 0 ] || failed="$$failed scripts"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed in$$failed"; exit 1; fi; \
+	echo "make signoff: every part ran and passed"
+
+signoff-mcr_port: $(BUILD)/mcr_port/final.done
+signoff-mcr_top: $(BUILD)/mcr_top/final.done signoff-mcr_port
+signoff-mcr_port signoff-mcr_top: signoff-%:
+	@mkdir -p $(BUILD)/logs
+	@rm -f $(BUILD)/logs/signoff-$*.failed
+	@signoff run signoff/$*.toml -D build=$(BUILD) $(RECORD) --out $(BUILD)/signoff/$* \
+	  > $(BUILD)/logs/signoff-$*.log 2>&1 || touch $(BUILD)/logs/signoff-$*.failed; \
+	  grep "^FAIL\|^SIGNOFF" $(BUILD)/logs/signoff-$*.log
+
+signoff-scripts: $(BUILD)/mcr_port/final.done $(BUILD)/mcr_top/final.done
+	@failed=""; \
+	for target in signoff-own checks-broken scan-test-mcr_port scan-test-mcr_top; do \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff-scripts: failed in$$failed"; exit 1; fi
+
 # checks in continuous integration
 .PHONY: ci-signoff-mcr_top ci-signoff-mcr_port ci-early-mcr_port ci-early-mcr_top
 ci: ci-signoff-mcr_top ci-signoff-mcr_port ci-flow check-floorplan ci-early-mcr_port ci-early-mcr_top
 
+ci_vars_mcr_top := -D views=views
 ci-signoff-mcr_top ci-signoff-mcr_port: ci-signoff-%:
-	signoff run signoff/$*.toml -D build=$(BUILD) --only lock,design,bench,mutants --out $(BUILD)/ci/$* > $(BUILD)/ci-$*.log 2>&1; \
+	signoff run signoff/$*.toml -D build=$(BUILD) $(ci_vars_$*) --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/$* > $(BUILD)/ci-$*.log 2>&1; \
 	status=$$?; tail -40 $(BUILD)/ci-$*.log; exit $$status
 
 ci-early-mcr_port: $(BUILD)/mcr_port/place.done
@@ -114,7 +151,7 @@ ci-early-mcr_port: $(BUILD)/mcr_port/place.done
 	  > $(BUILD)/ci-early-mcr_port.log 2>&1; status=$$?; tail -30 $(BUILD)/ci-early-mcr_port.log; exit $$status
 
 ci-early-mcr_top: $(BUILD)/mcr_top/synth.done $(BUILD)/mcr_port/views.done
-	signoff run signoff/mcr_top.toml -D build=$(BUILD) --early $(BUILD)/mcr_top/synth.v --out $(BUILD)/ci/early-mcr_top \
+	signoff run signoff/mcr_top.toml -D build=$(BUILD) -D views=views --early $(BUILD)/mcr_top/synth.v --out $(BUILD)/ci/early-mcr_top \
 	  > $(BUILD)/ci-early-mcr_top.log 2>&1; status=$$?; tail -30 $(BUILD)/ci-early-mcr_top.log; exit $$status
 
 ci-flow: $(BUILD)/mcr_port/place.done
@@ -142,11 +179,13 @@ check-floorplan-%: $(BUILD)/%/detail.done
 	  > $(BUILD)/$*/logs/check_floorplan.log 2>&1; status=$$?; \
 	  grep "^FAIL\|^check_floorplan" $(BUILD)/$*/logs/check_floorplan.log | head -40; exit $$status
 
-# back end of the partition
+# back end of each level
 include flow/backend.mk
+include flow/top_backend.mk
 
 # Murphi models, outside continuous integration
 include model/murphi/model.mk
 
 # own sign-off scripts
 include checks/checks.mk
+include tests/scan.mk

@@ -1,10 +1,18 @@
 source /opt/signoff/sdc.tcl
 
-# scan_clk; each partition forwards it on mac_clk in shift, and its timing model relates the
-# MAC side to that pin
-create_clock -name scan_clk -period 10000 [list [get_ports scan_clk] [get_pins u_port*/mac_clk]]
+# scan_clk
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 set_clock_uncertainty -setup 300 [get_clocks scan_clk]
 set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+
+# Each partition forwards scan_clk on mac_clk, to which its timing model relates the MAC side.
+# As a generated clock it keeps the latency through the trunk and the partition.
+for {set port 0} {$port < 8} {incr port} {
+  create_generated_clock -name scan_clk_mac_$port -source [get_ports scan_clk] -divide_by 1 \
+    [list [get_pins u_port$port/mac_clk] [get_ports p${port}_mac_clk]]
+  set_clock_uncertainty -setup 300 [get_clocks scan_clk_mac_$port]
+  set_clock_uncertainty -hold 8 [get_clocks scan_clk_mac_$port]
+}
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
@@ -39,8 +47,12 @@ set tester_output_max 2000
 set tester_output_min 0
 set shift [at_mean_arrival scan_clk]
 set tester_inputs [all_inputs -no_clocks]
-set tester_outputs [all_outputs]
+set tester_outputs [get_ports -quiet [lsearch -all -inline -not -glob [lmap port [all_outputs] {get_name $port}] p*_mac_clk]]
 set_input_delay {*}$shift -max $tester_input_max $tester_inputs
 set_input_delay {*}$shift -min $tester_input_min $tester_inputs
 set_output_delay {*}$shift -max $tester_output_max $tester_outputs
 set_output_delay {*}$shift -min $tester_output_min $tester_outputs
+
+# The forwarded clocks are bounded to one scan_clk edge at the pin, as clk_core bounds them in
+# the functional mode.
+set_output_delay -clock scan_clk 0 [get_ports p*_mac_clk]

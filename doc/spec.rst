@@ -856,6 +856,24 @@ cells. The forwarded clock ``mac_clk`` is taken from the same level of the tree 
 MAC-side registers, so that the 1.50 ns MAC budgets hold at the pin. SLVT cells are kept
 to at most 35% of the cells at each level.
 
+In the top, the core clock mux stands at the ``clk_core`` pin and feeds one strong root
+driver. Three trees start there: the register tree of the top's own flops, the partition
+trunk and the ``clk_half`` divider. The trunk is a balanced binary tree of LVT buffers
+along the column band, and each of its eight leaves drives both clock pins of one
+partition, because the top gives the partitions the core root as their ``scan_clk`` too.
+One trunk then serves both modes. The register tree uses LVT buffers as well, since in
+RVT the trunk alone took 376 ps to the partition pins at the slow corner. Each SRAM has a
+leaf buffer of its own, fed from the parent of the nearest register leaf. The group-table
+macros are fed one level earlier, so that their 50 ps input hold is met with fewer hold
+buffers on the enable paths, which are also the top's longest paths into a macro.
+
+The three trees are balanced at their mean arrivals at the slow corner, with delay
+buffers at each root. The partitions count with their own mean insertion behind the pin,
+taken from the partition's clock report. In shift the ``clk_half`` mux takes the core root
+through a delay line of its own, which replaces the divider's clock-to-output. The
+divider is clocked from the root, ahead of the tree, and stays off the scan chains, so
+that it drives the mux alone.
+
 Power
 -----
 
@@ -937,4 +955,8 @@ registers in the other, with a lockup latch between the segments and a lockup la
 where the chain leaves the partition. In shift mode every clock root passes
 ``scan_clk``, but each tree keeps its own insertion delay, which the lockup latches
 absorb. Each chain holds the registers of one partition and an eighth of the top's,
-about 4,500 flops.
+about 4,700 flops. The top's share of chain ``k`` is the ``k``-th slice of its ``clk_core``
+flops from the west. Chain 4 also takes the 69 ``clk_half`` flops of the register block
+behind a lockup latch. At the top, each chain ends in a lockup latch whose output reaches
+``scan_out[k]`` through a select on ``scan_en``, so that outside shift ``scan_out[k]``
+keeps the partition's ``scan_out``, as in the RTL.

@@ -10,11 +10,13 @@ source $platform_dir/liberty_suppressions.tcl
 suppress_message STA 1111
 suppress_message STA 1140
 
-# hardened blocks come from their own build folders
+# Hardened blocks come from their own build folders, by their routed views unless
+# BLOCK_VIEWS names the placed ones.
 set block_dir [file dirname $build_dir]
+set block_views [expr {[info exists ::env(BLOCK_VIEWS)] ? $::env(BLOCK_VIEWS) : "final"}]
 set block_lefs {}
 foreach block $blocks {
-  lappend block_lefs $block_dir/$block/views/$block.lef
+  lappend block_lefs $block_dir/$block/$block_views/$block.lef
 }
 
 # timing views, slow and fast unless the stage names its own
@@ -30,7 +32,7 @@ foreach corner $corner_names {
     read_liberty -corner $corner $file
   }
   foreach block $blocks {
-    read_liberty -corner $corner $block_dir/$block/views/${block}_$corner.lib
+    read_liberty -corner $corner $block_dir/$block/$block_views/${block}_$corner.lib
   }
 }
 

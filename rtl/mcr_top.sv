@@ -248,9 +248,11 @@ module mcr_top
     .clk_out(core_clock)
   );
 
+  // The clk_half mux and the partitions take their scan clock from the core root, which passes
+  // scan_clk in test mode, so that one trunk carries each partition's clock in both modes.
   mcr_half_div u_half_div (
     .clk(core_clock),
-    .scan_clk(scan_clk),
+    .scan_clk(core_clock),
     .test_mode(test_mode),
     .half_sync(half_sync),
     .clk_half(half_clock),
@@ -276,7 +278,7 @@ module mcr_top
   // partitions
   mcr_port u_port0 (
     .clk_core(core_clock),
-    .scan_clk(scan_clk),
+    .scan_clk(core_clock),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(scan_in[0]),
@@ -331,7 +333,7 @@ module mcr_top
 
   mcr_port u_port1 (
     .clk_core(core_clock),
-    .scan_clk(scan_clk),
+    .scan_clk(core_clock),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(scan_in[1]),
@@ -386,7 +388,7 @@ module mcr_top
 
   mcr_port u_port2 (
     .clk_core(core_clock),
-    .scan_clk(scan_clk),
+    .scan_clk(core_clock),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(scan_in[2]),
@@ -441,7 +443,7 @@ module mcr_top
 
   mcr_port u_port3 (
     .clk_core(core_clock),
-    .scan_clk(scan_clk),
+    .scan_clk(core_clock),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(scan_in[3]),
@@ -496,7 +498,7 @@ module mcr_top
 
   mcr_port u_port4 (
     .clk_core(core_clock),
-    .scan_clk(scan_clk),
+    .scan_clk(core_clock),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(scan_in[4]),
@@ -551,7 +553,7 @@ module mcr_top
 
   mcr_port u_port5 (
     .clk_core(core_clock),
-    .scan_clk(scan_clk),
+    .scan_clk(core_clock),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(scan_in[5]),
@@ -606,7 +608,7 @@ module mcr_top
 
   mcr_port u_port6 (
     .clk_core(core_clock),
-    .scan_clk(scan_clk),
+    .scan_clk(core_clock),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(scan_in[6]),
@@ -661,7 +663,7 @@ module mcr_top
 
   mcr_port u_port7 (
     .clk_core(core_clock),
-    .scan_clk(scan_clk),
+    .scan_clk(core_clock),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(scan_in[7]),

@@ -12,6 +12,7 @@ sdc = ["constraints/mcr_top_shift.sdc"]
 
 [vars]
 build = "build"
+views = "final"
 
 [files]
 synth = "$build/mcr_top/synth.v"
@@ -26,9 +27,28 @@ name = "fakeram7_256x32"
 
 [[macro]]
 name = "mcr_port"
-lef = "$build/mcr_port/views/mcr_port.lef"
+lef = "$build/mcr_port/$views/mcr_port.lef"
 gds = "$build/mcr_port/final.gds"
-lib = { slow = "$build/mcr_port/views/mcr_port_slow.lib", typical = "$build/mcr_port/views/mcr_port_typical.lib", fast = "$build/mcr_port/views/mcr_port_fast.lib" }
+lib = { slow = "$build/mcr_port/$views/mcr_port_slow.lib", typical = "$build/mcr_port/$views/mcr_port_typical.lib", fast = "$build/mcr_port/$views/mcr_port_fast.lib" }
+report = "$build/signoff/mcr_port/report.json"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = []
+stage = "layout"
+reason = "the scan chains are stitched after placement through each partition and the top's flops, and are selected by scan_en"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a chain changes from clk_core to clk_half and where each chain leaves the top"
+
+# scan_clk as each partition forwards it in shift, with scan_clk's own bars
+[[timing.clock]]
+name = "scan_clk_mac*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.3]
 
 # system and test ports in the functional mode
 [[timing.port]]
@@ -59,7 +79,13 @@ name = "p*_mac_clk"
 modes = ["func"]
 load_ff = 4
 
-# tester
+# tester; the forwarded clocks are bounded to one scan_clk edge at the pin
+[[timing.port]]
+name = "p*_mac_clk"
+modes = ["shift"]
+output_ns = [0.0, 0.0]
+load_ff = 4
+
 [[timing.port]]
 name = "*"
 modes = ["shift"]

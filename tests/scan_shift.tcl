@@ -1,4 +1,6 @@
-# Writes the netlist of the final database after the case script has damaged it.
+# Writes the netlist of a database, after the case script, if one is named, has damaged it.
 read_db $::env(INPUT)
-source $::env(CASE)
+if {[info exists ::env(CASE)]} {
+  source $::env(CASE)
+}
 write_verilog -remove_cells [list TAPCELL* FILLER*] $::env(OUTPUT)

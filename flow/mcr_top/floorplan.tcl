@@ -225,4 +225,11 @@ foreach bterm [$block getBTerms] {
 }
 place_pins -hor_layers $side_pin_layer -ver_layers $pin_layer -min_distance $pin_min_distance
 
+# Synthesis keeps the lane modules, so the zero into each lane at the strip's ends reached 1,024
+# gates from one tie cell. Every load gets a tie cell of its own.
+foreach {cell port} [concat $tie_low $tie_high] {
+  set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+  repair_tie_fanout -separation 0 $library/$cell/$port
+}
+
 write_db $::env(OUTPUT)

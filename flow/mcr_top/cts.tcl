@@ -1,0 +1,387 @@
+# Trees are balanced at the slow corner alone, because a generated clock's latency mixes
+# corners when several are loaded.
+set stage_corners {slow}
+source flow/open.tcl
+set db [ord::get_db]
+set block [ord::get_db_block]
+set_dont_use $dont_use_cells
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc new_buffer {master_name name point input output} {
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master_name] $name]
+  $inst setLocation [expr {int([lindex $point 0])}] [expr {int([lindex $point 1])}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  return $inst
+}
+
+proc clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+proc sta_pin {iterm} {
+  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+set core_mux [$block findInst u_core_clock_mux/clock_root]
+set half_mux [$block findInst u_half_div/u_clock_mux/clock_root]
+set core_root [output_net $core_mux]
+set half_root [output_net $half_mux]
+
+# the clk_half divider, behind the inverter that feeds the mux
+set stage [driver_of [[$half_mux findITerm A1] getNet]]
+while {![string match SDFH* [[$stage getMaster] getName]]} {
+  set input ""
+  foreach iterm [$stage getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      set input $iterm
+    }
+  }
+  set stage [driver_of [$input getNet]]
+}
+set divider $stage
+$divider swapMaster [$db findMaster SDFHx1_ASAP7_75t_L]
+puts "clk_half divider: [$divider getName]"
+
+# The clock roots stand at the clk_core pin, and a strong driver after the core mux takes the
+# register tree, the trunk and the clk_half divider. Placed freely, the mux moved 28 um into the
+# band and drove 24 fF at a slew of 158 ps.
+set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+set root_point [list [$pin_box xCenter] [expr {[$pin_box yMin] - [ord::microns_to_dbu 3.0]}]]
+set root_driver [odb::dbInst_create $block [$db findMaster BUFx16f_ASAP7_75t_L] clk_core_root_driver]
+set core_root_net [clock_net core_clock_root]
+foreach iterm [$core_root getITerms] {
+  if {[$iterm isInputSignal]} {
+    $iterm disconnect
+    $iterm connect $core_root_net
+  }
+}
+[$root_driver findITerm A] connect $core_root
+[$root_driver findITerm Y] connect $core_root_net
+set core_root $core_root_net
+set root_cells [list $core_mux $root_driver $divider $half_mux]
+foreach iterm [[[$half_mux findITerm A1] getNet] getITerms] {
+  if {[$iterm isOutputSignal]} {
+    lappend root_cells [$iterm getInst]
+  }
+}
+foreach inst $root_cells {
+  $inst setLocation {*}$root_point
+  $inst setPlacementStatus PLACED
+}
+detailed_placement
+foreach inst $root_cells {
+  $inst setPlacementStatus LOCKED
+}
+
+# The register tree is built on the top's own registers alone. The partitions get a trunk of
+# their own, and the SRAMs and the clk_half mux are joined again once both exist.
+set partition_pins {}
+set memory_pins {}
+set other_pins {}
+foreach iterm [$core_root getITerms] {
+  if {[$iterm isOutputSignal]} continue
+  set master [[$iterm getInst] getMaster]
+  if {[$master getName] eq "mcr_port"} {
+    dict lappend partition_pins [$iterm getInst] $iterm
+  } elseif {[$master isBlock]} {
+    lappend memory_pins $iterm
+  } elseif {![string match SDFH* [$master getName]] && ![string match DLL* [$master getName]]} {
+    lappend other_pins $iterm
+  } else {
+    continue
+  }
+  $iterm disconnect
+}
+puts "core root: [dict size $partition_pins] partitions, [llength $memory_pins] SRAM clock pins and\
+  [llength $other_pins] other loads set aside"
+
+# The top's trees and trunk use LVT buffers, because in RVT the trunk alone took 376 ps to the
+# partition pins at the slow corner, which left the flat insertion over 600 ps.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+clock_tree_synthesis -clk_nets [$core_root getName] -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_L \
+  -sink_clustering_enable -dont_use_dummy_load -repair_clock_nets
+set register_tree_inputs {}
+foreach iterm [$core_root getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend register_tree_inputs [sta_pin $iterm]
+  }
+}
+
+# The divider is clocked from the core root, ahead of the tree, so that the clk_half tree
+# starts early enough to meet the core registers.
+[$divider findITerm CLK] disconnect
+[$divider findITerm CLK] connect $core_root
+foreach iterm $other_pins {
+  $iterm connect $core_root
+}
+
+# clk_half tree: a root buffer and one level of leaf buffers over clusters of about 24 sinks
+set sinks {}
+foreach iterm [$half_root getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend sinks $iterm
+  }
+}
+set clusters [expr {int(ceil([llength $sinks] / 24.0))}]
+set ordered [lsort -integer -index 0 [lmap iterm $sinks {list [lindex [centre [$iterm getInst]] 0] $iterm}]]
+set half_trunk [clock_net clk_half_trunk]
+set points {}
+for {set i 0} {$i < $clusters} {incr i} {
+  set group [lrange $ordered [expr {$i * [llength $ordered] / $clusters}] [expr {($i + 1) * [llength $ordered] / $clusters - 1}]]
+  set x 0
+  set y 0
+  foreach entry $group {
+    lassign [centre [[lindex $entry 1] getInst]] px py
+    incr x $px
+    incr y $py
+  }
+  set point [list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
+  lappend points $point
+  set leaf_net [clock_net clk_half_$i]
+  new_buffer BUFx12_ASAP7_75t_L clk_half_leaf_$i $point $half_trunk $leaf_net
+  foreach entry $group {
+    set iterm [lindex $entry 1]
+    $iterm disconnect
+    $iterm connect $leaf_net
+  }
+}
+set x 0
+set y 0
+foreach point $points {
+  incr x [lindex $point 0]
+  incr y [lindex $point 1]
+}
+set half_tree_root [new_buffer BUFx12_ASAP7_75t_L clk_half_root \
+  [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]] $half_root $half_trunk]
+puts "clk_half tree: [llength $sinks] sinks on $clusters leaves"
+
+# Partition trunk: a balanced binary tree along the column band, from the centre of the row to
+# the clock pins at the centre of each partition's north edge. Each leaf drives both clock pins
+# of its partition, and segments longer than 80 um get repeaters at equal spacing.
+set trunk_y 0
+set pin_x {}
+foreach port [lsort -integer [lmap inst [dict keys $partition_pins] {string range [$inst getName] 6 end}]] {
+  set inst [$block findInst u_port$port]
+  set box [[lindex [dict get $partition_pins $inst] 0] getBBox]
+  lappend pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set trunk_y [expr {max($trunk_y, [[$inst getBBox] yMax] + [ord::microns_to_dbu 2.0])}]
+}
+set segment_limit [ord::microns_to_dbu 80.0]
+set trunk_cell BUFx16f_ASAP7_75t_L
+set trunk_count 0
+proc trunk_node {first last input from_x} {
+  global pin_x trunk_y segment_limit trunk_cell trunk_count partition_pins block
+  set x [expr {([lindex $pin_x $first] + [lindex $pin_x $last]) / 2}]
+  set length [expr {abs($x - $from_x)}]
+  set repeaters [expr {int(ceil(double($length) / $segment_limit)) - 1}]
+  for {set i 1} {$i <= $repeaters} {incr i} {
+    set output [clock_net clk_trunk_[incr trunk_count]]
+    set point [list [expr {$from_x + ($x - $from_x) * $i / ($repeaters + 1)}] $trunk_y]
+    new_buffer $trunk_cell clk_trunk_repeater_$trunk_count $point $input $output
+    set input $output
+  }
+  set output [clock_net clk_trunk_[incr trunk_count]]
+  set node [new_buffer $trunk_cell clk_trunk_node_$trunk_count [list $x $trunk_y] $input $output]
+  if {$first == $last} {
+    foreach iterm [dict get $partition_pins [$block findInst u_port$first]] {
+      $iterm connect $output
+    }
+    return $node
+  }
+  set middle [expr {($first + $last) / 2}]
+  trunk_node $first $middle $output $x
+  trunk_node [expr {$middle + 1}] $last $output $x
+  return $node
+}
+set centre_x [expr {([lindex $pin_x 0] + [lindex $pin_x end]) / 2}]
+set trunk_root [trunk_node 0 [expr {[llength $pin_x] - 1}] $core_root $centre_x]
+puts "partition trunk: $trunk_count buffers at y [ord::dbu_to_microns $trunk_y] um"
+
+# Each SRAM clock pin (25 fF) gets a strong leaf buffer of its own, beside the pin and fed by
+# the parent of the nearest register leaf. Hung on the register leaves themselves, the pins
+# slowed those leaves to about 100 ps at the slow corner. The group table's macros are fed one
+# level earlier, about 35 ps ahead of the registers, because hold buffers for their 50 ps hold
+# at the fast corner lengthened the slow paths into their enables by up to 220 ps.
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]]} continue
+  set net [output_net $inst]
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      lappend leaves $inst
+      break
+    }
+  }
+}
+set index 0
+foreach iterm $memory_pins {
+  set box [$iterm getBBox]
+  set pin_point [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set best ""
+  set best_distance inf
+  foreach leaf $leaves {
+    lassign [centre $leaf] x y
+    set distance [expr {abs($x - [lindex $pin_point 0]) + abs($y - [lindex $pin_point 1])}]
+    if {$distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  set feed [[$best findITerm A] getNet]
+  if {[[[$iterm getInst] getMaster] getName] eq "fakeram7_256x32"} {
+    set feed [[[driver_of $feed] findITerm A] getNet]
+  }
+  set memory_net [clock_net clk_memory_$index]
+  new_buffer BUFx16f_ASAP7_75t_L clk_memory_leaf_$index $pin_point $feed $memory_net
+  $iterm connect $memory_net
+  incr index
+}
+puts "SRAM clock pins: [llength $memory_pins], each on a leaf buffer of its own"
+
+detailed_placement
+
+# Arrival at the rising edge, the midpoint of early and late, in ps
+proc arrival {pin clock_name} {
+  set vertex [lindex [$pin vertices] 0]
+  set times {}
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop} [$path tag] -> path_clock]} continue
+      if {$path_clock eq $clock_name} {
+        lappend times [expr {[$path arrival] * 1e12}]
+      }
+    }
+    $paths finish
+  }
+  if {![llength $times]} {
+    error "no $clock_name arrival at [get_full_name $pin]"
+  }
+  return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# The partition's own mean insertion at the slow corner, from its clock report
+set handle [open $block_dir/mcr_port/final_clocks_slow.txt]
+if {![regexp -line {^slow clk_core: \d+ sinks, .* mean ([0-9.]+) ps} [read $handle] -> partition_latency]} {
+  error "no clk_core mean insertion in the partition's clock report"
+}
+close $handle
+
+set core_sinks {}
+set half_sinks {}
+foreach inst [$block getInsts] {
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || $inst eq $divider || [[$inst getMaster] isBlock] || [$clock getNet] eq "NULL"} continue
+  set net [$clock getNet]
+  if {[string match clk_half_* [$net getName]]} {
+    lappend half_sinks [sta_pin $clock]
+  } elseif {[$net getSigType] eq "CLOCK"} {
+    lappend core_sinks [sta_pin $clock]
+  }
+}
+set partition_clock_pins [lmap inst [dict keys $partition_pins] {get_pins [$inst getName]/clk_core}]
+
+# Delay buffers are legalized and locked before each measurement, because unlegalized they sat
+# stacked at their drivers and the clk_half line read 100 ps short.
+proc measure {} {
+  global core_sinks half_sinks partition_clock_pins partition_latency block
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[regexp {(^|/)clk\w*_delay} [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set registers [mean [lmap pin $core_sinks {arrival $pin clk_core}]]
+  set partitions [expr {[mean [lmap pin $partition_clock_pins {arrival $pin clk_core}]] + $partition_latency}]
+  set half [mean [lmap pin $half_sinks {arrival $pin clk_half}]]
+  return [list $registers $partitions $half]
+}
+
+# Balance the three trees at their means with delay buffers at each tree's root, to within
+# about half a buffer. The partitions count with their own insertion behind the pin.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set delay_cell BUFx2_ASAP7_75t_R
+set trunk_input [get_pins [$trunk_root getName]/A]
+# The clk_half delay goes ahead of the mux, on the divider's side, so that shift has a delay
+# line of its own.
+set half_input [get_pins [$half_mux getName]/A1]
+for {set round 0} {$round < 40} {incr round} {
+  lassign [measure] registers partitions half
+  puts [format "balance %d: registers %.1f ps, partitions %.1f ps (%.1f ps at the pins), clk_half %.1f ps" \
+    $round $registers $partitions [expr {$partitions - $partition_latency}] $half]
+  set target [tcl::mathfunc::max $registers $partitions $half]
+  set inserted 0
+  if {$target - $registers > 12} {
+    insert_buffer -load_pins $register_tree_inputs -buffer_cell $delay_cell -buffer_name clk_core_delay
+    set inserted 1
+  }
+  if {$target - $partitions > 12} {
+    insert_buffer -load_pins [list $trunk_input] -buffer_cell $delay_cell -buffer_name clk_trunk_delay
+    set inserted 1
+  }
+  if {$target - $half > 12} {
+    insert_buffer -load_pins [list $half_input] -buffer_cell $delay_cell -buffer_name clk_half_delay
+    set inserted 1
+  }
+  if {!$inserted} break
+}
+
+detailed_placement
+
+# Clock cells stay where the balance was measured, while hold buffers are legalized around them.
+foreach inst [$block getInsts] {
+  if {[regexp {(^|/)(clk|clkbuf_)} [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+
+# Slew and setup repair on the built tree. Hold is repaired after this stage with one mode and
+# one corner loaded at a time.
+estimate_parasitics -placement
+repair_design -max_wire_length 150
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns -max
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+global_connect
+write_db $::env(OUTPUT)

@@ -1,0 +1,45 @@
+top := $(BUILD)/mcr_top
+top_inputs := flow/platform.tcl flow/open.tcl flow/mcr_top/settings.tcl constraints/mcr_top_func.sdc
+top_gds := $(kit_gds) $(port)/final.gds
+
+# Chains stitched by location, each through its partition and a share of the top's flops
+$(top)/stitch.done: $(top)/detail.done FORCE
+	$(call stage,mcr_top,stitch,$< flow/mcr_top/stitch.tcl $(top_inputs),$(top)/stitch.odb,\
+	  $(call openroad,mcr_top,mcr_top/stitch.tcl,$(top)/detail.odb,$(top)/stitch.odb))
+
+# Register tree, partition trunk and clk_half tree balanced at the slow corner, the clk_half
+# delay line for shift, then hold repair with one mode and one corner loaded at a time.
+$(top)/cts.done: $(top)/stitch.done FORCE
+	$(call stage,mcr_top,cts,$< flow/mcr_top/cts.tcl flow/mcr_top/balance_shift.tcl flow/mcr_top/hold.tcl $(top_inputs) \
+	  constraints/mcr_top_shift.sdc $(port)/final_clocks_slow.txt,$(top)/cts.odb,\
+	  $(call openroad,mcr_top,mcr_top/cts.tcl,$(top)/stitch.odb,$(top)/cts_tree.odb) && \
+	  $(call openroad,mcr_top,mcr_top/balance_shift.tcl,$(top)/cts_tree.odb,$(top)/cts_balanced.odb) && \
+	  MODE=func CORNER=fast $(call openroad,mcr_top,mcr_top/hold.tcl,$(top)/cts_balanced.odb,$(top)/cts_func_fast.odb) && \
+	  MODE=func CORNER=slow $(call openroad,mcr_top,mcr_top/hold.tcl,$(top)/cts_func_fast.odb,$(top)/cts_func_slow.odb) && \
+	  MODE=shift CORNER=fast $(call openroad,mcr_top,mcr_top/hold.tcl,$(top)/cts_func_slow.odb,$(top)/cts_shift_fast.odb) && \
+	  MODE=shift CORNER=slow $(call openroad,mcr_top,mcr_top/hold.tcl,$(top)/cts_shift_fast.odb,$(top)/cts.odb))
+
+# global and detailed routing, filler and the antenna check
+$(top)/route.done: $(top)/cts.done FORCE
+	$(call stage,mcr_top,route,$< flow/mcr_top/route.tcl $(top_inputs),$(top)/route.odb,\
+	  $(call openroad,mcr_top,mcr_top/route.tcl,$(top)/cts.odb,$(top)/route.odb))
+
+# Final database, netlist, DEF, abstract and parasitics, and the GDS with the partition's GDS
+# merged in. The SRAMs have no layout in the kit and stay empty cells.
+$(top)/final.done: $(top)/route.done FORCE
+	$(call stage,mcr_top,final,$< flow/final.tcl $(top_inputs) $(port)/final.gds,$(top)/final.gds,\
+	  $(call openroad,mcr_top,final.tcl,$(top)/route.odb,$(top)/final.odb) && \
+	  python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	    --output $(top)/final.lyt --lef-files $(kit_lefs) \
+	    $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef \
+	    $(port)/$(PORT_VIEWS)/mcr_port.lef --reference-dir $(top) && \
+	  GDS_ALLOW_EMPTY="fakeram.*" klayout -zz -rd design_name=mcr_top -rd in_def=$(top)/final.def -rd "in_files=$(top_gds)" \
+	    -rd seal_file= -rd layer_map= -rd tech_file=$(top)/final.lyt -rd out_file=$(top)/final.tmp.gds \
+	    -r $(FLOW_HOME)/util/def2stream.py && \
+	  mv $(top)/final.tmp.gds $(top)/final.gds)
+
+.PHONY: stitch-mcr_top cts-mcr_top route-mcr_top final-mcr_top
+stitch-mcr_top: $(top)/stitch.done ;
+cts-mcr_top: $(top)/cts.done ;
+route-mcr_top: $(top)/route.done ;
+final-mcr_top: $(top)/final.done ;
