@@ -13,8 +13,9 @@ register block.
 ![mcr_top after detailed placement: partitions on the south edge, bank pairs and the group table in the north band](runs/mcr_top-place.png)
 
 The design is **not signed off**. The partition has been taken to GDS and through the
-sign-off command, and the top has been placed and globally routed. What is open is listed
-at the end and in `signoff/pending`.
+sign-off command. The top has been taken through scan stitching, clock trees, hold repair
+and global routing, and its detailed routing stops in the bank-pair gaps, so it has no GDS
+and no sign-off run yet. What is open is listed at the end and in `signoff/pending`.
 
 ## Targets and results
 
@@ -31,7 +32,12 @@ Figures marked (est.) rest on the typical-only SRAM models or on placement paras
 | channels between partitions | 12 um | 11.83 um widest; outline 578.3 x 152.6 um (3.8:1) | own layout check |
 | setup WNS, placed, slow corner | -47 ps (5% of 941) | partition +53.8 ps, top -27.8 ps (TNS -142.2 ps, est.); hold at FF -0.5 ps at the top | `make report-<level>` |
 | setup and hold, partition routed | 0 | setup +23.7 ps (SS); hold +1.1 ps in func (FF), -2.0 ps in shift (FF, miss) | partition sign-off |
-| top global-route overflow | none | 0 on every layer, M6 at 23.7% | `make report-mcr_top` |
+| top global-route overflow | none | 0 on every layer, M6 at 23.7% (placed); 0 after the clock tree and hold repair | `make report-mcr_top`; `make route-mcr_top` |
+| top setup WNS after global route | 0 | -718.8 ps, TNS -94,756 ps (miss, no repair at that stage) | `make route-mcr_top` |
+| top detailed route | no violation | stops with 14 DRT-0255 in the bank-pair gaps (miss) | `make route-mcr_top` |
+| top `clk_core` insertion, placed, with the partition's own | 600 ps | registers 512 ps, partitions 502 ps (267 ps at the pins), `clk_half` 511 ps (SS, est.) | `make cts-mcr_top` |
+| spread between partition clock pins | 20 ps | 1.8 ps, late arrivals 285.8 to 287.6 ps (SS, est.) | `make cts-mcr_top` |
+| top scan chains | 8, through partition k | 8 chains of 4,745 flops; the shift simulation passes each on the clock-tree database | `tests/scan_shift.sh` |
 | crossbar share of horizontal tracks (R7) | about 60% planned | 1,368 to 1,575 signals at three cuts; at most 50% of the free M2, M4 and M6 tracks (1,509 of 3,044 at 58% of the width) | `make report-mcr_top` |
 | insertion delay, partition | 600 ps core, 700 ps divided | 235 ps and 250 ps mean (SS) | partition clock report |
 | skew in a domain | 100 ps | core 16 ps, `clk_mac` 15 ps; shift 210 ps (miss) | partition clock report; partition sign-off |
@@ -75,9 +81,11 @@ command, which is the project's sign-off and is required. `make model` needs Deb
 | command | what it does |
 |---|---|
 | `.ci/run` | the test command: installs what it needs and runs `make -j4 ci` |
-| `make ci` | signoff lock, design, bench and mutants at both levels, the partition through global placement with its constraint checks, the floorplan check and its failing case, and `signoff run --early` at both levels |
+| `make ci` | signoff lock, design, bench, mutants and coverage at both levels, the partition through global placement with its constraint checks, the floorplan check and its failing case, and `signoff run --early` at both levels |
 | `make report-mcr_port report-mcr_top` | both levels through detailed placement, with timing, overflow and cut reports |
 | `make final-mcr_port scan-test-mcr_port` | the partition to GDS, netlist, SPEF, LEF and Liberty, and the scan shift simulation |
+| `make cts-mcr_top route-mcr_top final-mcr_top` | the top's chains, trees, hold repair, routing and GDS, on the routed partition's views |
+| `make -j2 signoff` | both levels to GDS, `signoff run` on each, and the own scripts with their failing cases |
 | `make signoff-own`, `make checks-broken` | the own sign-off scripts, and each of them failing on its case |
 | `make model`, `make model-broken` | the Murphi models, and each broken rule caught |
 
