@@ -12,3 +12,9 @@ date,level,stage,build,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_a
 2026-12-24,mcr_port,sign-off,arrays mapped before synth,23.7,0,-2.0,0,0,3123.3,20812,2026-12-24-partition-backend.rst
 2026-12-24,mcr_port,global route,arrays mapped before synth,53.8,0,6.1,0,,,19469,2026-12-24-top-placement.rst
 2026-12-24,mcr_top,global route,arrays mapped before synth,-27.8,-142.2,-0.5,0,,,36768,2026-12-24-top-placement.rst
+2026-12-25,mcr_top,cts,tree balanced before hold,10.1,0,,,,,,2026-12-25-top-backend.rst
+2026-12-25,mcr_top,cts,hold fast then slow (SRAMs on register leaves),-309.8,,,,,,,2026-12-25-top-backend.rst (dropped)
+2026-12-25,mcr_top,cts,hold both corners then each,-149.0,-2096.6,-1.4,,,,,2026-12-25-top-backend.rst (dropped)
+2026-12-25,mcr_top,cts,hold per corner with table macros early,-62.7,-300.7,3.0,,,,,2026-12-25-top-backend.rst
+2026-12-25,mcr_top,global route,first back end,-718.8,-94756.3,,0,,,,2026-12-25-top-backend.rst
+2026-12-25,mcr_top,detail route,first back end,,,,,,,,2026-12-25-top-backend.rst (stopped with DRT-0255)
