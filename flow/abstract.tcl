@@ -1,5 +1,6 @@
 # One view a session: the LEF abstract, or the timing model of one corner, whose name the
-# output file carries. The constraints are read without a driver on the clock ports.
+# output file carries. The constraints are read without a driver on the clock ports, and with
+# SPEF set the model is that of the routed database.
 set output $::env(OUTPUT)
 if {[regexp {_(slow|typical|fast)\.lib} $output -> view_corner]} {
   set stage_corners [list $view_corner]
@@ -56,7 +57,11 @@ proc liberty_items {file} {
 # The core model is written on clk_core alone: write_timing_model gives the clocks divided
 # inside the partition no arcs of their own, and folds their edges into the core clock's
 # insertion.
-estimate_parasitics -placement
+if {[info exists ::env(SPEF)]} {
+  read_spef $::env(SPEF)
+} else {
+  estimate_parasitics -placement
+}
 delete_generated_clock [get_clocks {clk_mac clk_mac_fwd}]
 set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
 if {$tree_built} {

@@ -27,11 +27,25 @@ $(port)/route.done: $(port)/cts.done FORCE
 	$(call stage,mcr_port,route,$< flow/route.tcl $(port_inputs),$(port)/route.odb,\
 	  $(call openroad,mcr_port,route.tcl,$(port)/cts.odb,$(port)/route.odb))
 
+# Hold repair on the extracted parasitics of the routed database, with one mode and one
+# corner loaded at a time. Each session routes what it changed and extracts its result for
+# the next one.
+$(port)/eco.done: $(port)/route.done FORCE
+	$(call stage,mcr_port,eco,$< flow/eco.tcl $(port_inputs) constraints/mcr_port_shift.sdc,$(port)/eco.odb,\
+	  MODE=func CORNER=fast SPEF=$(port)/route.odb.spef \
+	    $(call openroad,mcr_port,eco.tcl,$(port)/route.odb,$(port)/eco_func_fast.odb) && \
+	  MODE=func CORNER=slow SPEF=$(port)/eco_func_fast.odb.spef \
+	    $(call openroad,mcr_port,eco.tcl,$(port)/eco_func_fast.odb,$(port)/eco_func_slow.odb) && \
+	  MODE=shift CORNER=fast SPEF=$(port)/eco_func_slow.odb.spef \
+	    $(call openroad,mcr_port,eco.tcl,$(port)/eco_func_slow.odb,$(port)/eco_shift_fast.odb) && \
+	  MODE=shift CORNER=slow SPEF=$(port)/eco_shift_fast.odb.spef \
+	    $(call openroad,mcr_port,eco.tcl,$(port)/eco_shift_fast.odb,$(port)/eco.odb))
+
 # Final database, netlist, DEF, abstract and parasitics, the GDS from klayout, a timing view
 # and the clock figures of each corner in sessions of their own.
-$(port)/final.done: $(port)/route.done FORCE
-	$(call stage,mcr_port,final,$< flow/final.tcl flow/final_views.tcl flow/clock_report.tcl $(port_inputs),$(port)/final.gds,\
-	  $(call openroad,mcr_port,final.tcl,$(port)/route.odb,$(port)/final.odb) && \
+$(port)/final.done: $(port)/eco.done FORCE
+	$(call stage,mcr_port,final,$< flow/final.tcl flow/final_views.tcl flow/abstract.tcl flow/clock_report.tcl $(port_inputs),$(port)/final.gds,\
+	  $(call openroad,mcr_port,final.tcl,$(port)/eco.odb,$(port)/final.odb) && \
 	  python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
 	    --output $(port)/final.lyt --lef-files $(kit_lefs) --reference-dir $(port) && \
 	  klayout -zz -rd design_name=mcr_port -rd in_def=$(port)/final.def -rd "in_files=$(kit_gds)" \
@@ -46,10 +60,11 @@ $(port)/final.done: $(port)/route.done FORCE
 	  mv $(port)/final.tmp.gds $(port)/final.gds)
 
 # scan shift simulation of the final netlist, and of a broken chain that it must fail
-.PHONY: stitch-mcr_port cts-mcr_port route-mcr_port final-mcr_port scan-test-mcr_port
+.PHONY: stitch-mcr_port cts-mcr_port route-mcr_port eco-mcr_port final-mcr_port scan-test-mcr_port
 stitch-mcr_port: $(port)/stitch.done ;
 cts-mcr_port: $(port)/cts.done ;
 route-mcr_port: $(port)/route.done ;
+eco-mcr_port: $(port)/eco.done ;
 final-mcr_port: $(port)/final.done ;
 
 scan-test-mcr_port: $(port)/final.done

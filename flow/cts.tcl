@@ -26,6 +26,22 @@ proc place_at {inst point} {
   $inst setPlacementStatus PLACED
 }
 
+# a copy of a gate, its output on a new net and one input moved to another net
+proc copy_gate {original name output_name from to} {
+  set block [ord::get_db_block]
+  set copy [odb::dbInst_create $block [$original getMaster] $name]
+  set output [odb::dbNet_create $block $output_name]
+  foreach iterm [$original getITerms] {
+    set pin [$copy findITerm [[$iterm getMTerm] getName]]
+    if {[$iterm isOutputSignal]} {
+      $pin connect $output
+    } elseif {[$iterm isInputSignal]} {
+      $pin connect [expr {[$iterm getNet] eq $from ? $to : [$iterm getNet]}]
+    }
+  }
+  return $copy
+}
+
 proc centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -80,10 +96,51 @@ set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 clock_tree_synthesis -clk_nets [$core_root getName] -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_R \
   -sink_clustering_enable -dont_use_dummy_load -repair_clock_nets
 
-# The divider is clocked from the core root, ahead of the tree, so that the clk_mac tree
-# starts early enough to meet the core sinks.
+# The divider is clocked ahead of the tree, so that the clk_mac tree starts early enough to
+# meet the core sinks. Its clock comes from a copy of the core mux whose scan_clk leg is taken
+# from the core tree's leaf nearest to it, so that in shift the divider is clocked with the
+# other scan_clk sinks. Both legs carry the core root's clock, so the function is unchanged.
+set scan_net [[$block findBTerm scan_clk] getNet]
+foreach iterm [$core_mux getITerms] {
+  if {![$iterm isInputSignal]} continue
+  set gate [driver_of [$iterm getNet]]
+  if {$gate eq "NULL"} continue
+  foreach gate_iterm [$gate getITerms] {
+    if {[$gate_iterm getNet] eq $scan_net} {
+      set scan_gate $gate
+    }
+  }
+}
+
+lassign [centre $divider] divider_x divider_y
+set nearest_leaf ""
+set nearest_distance inf
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf_* [$inst getName]]} continue
+  lassign [centre $inst] x y
+  set distance [expr {abs($x - $divider_x) + abs($y - $divider_y)}]
+  if {$distance < $nearest_distance} {
+    set nearest_leaf $inst
+    set nearest_distance $distance
+  }
+}
+
+set divider_gate [copy_gate $scan_gate divider_scan_gate divider_scan_clock $scan_net [output_net $nearest_leaf]]
+set divider_mux [copy_gate $core_mux divider_clock_mux divider_clock [output_net $scan_gate] \
+  [output_net $divider_gate]]
+[output_net $divider_gate] setSigType CLOCK
+[output_net $divider_mux] setSigType CLOCK
+place_at $divider_gate [centre $divider]
+place_at $divider_mux [centre $divider]
 [$divider findITerm CLK] disconnect
-[$divider findITerm CLK] connect $core_root
+[$divider findITerm CLK] connect [output_net $divider_mux]
+puts "clk_mac divider: scan_clk leg from [$nearest_leaf getName]"
+
+# The clock pin now has two loads, the core mux and its copy, so a buffer takes them both
+# and the pin keeps a single load.
+set clock_net [[$core_mux findITerm A1] getNet]
+insert_buffer -net [get_nets [$clock_net getName]] -buffer_cell BUFx12_ASAP7_75t_L \
+  -buffer_name clk_core_buffer -net_name clk_core_buffered
 
 # clk_mac tree: one root buffer and a level of leaf buffers over clusters of about 28 sinks,
 # two levels in all, which keeps the path from the divider short

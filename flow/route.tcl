@@ -9,12 +9,13 @@ set reports [file rootname $::env(OUTPUT)]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
 pin_access
+file delete $reports.congestion.rpt $reports.drc.rpt
 global_route -guide_file $reports.guide -congestion_report_file $reports.congestion.rpt \
   -congestion_iterations 100 -allow_congestion
 set overflow 0
 if {[file exists $reports.congestion.rpt]} {
   set handle [open $reports.congestion.rpt]
-  set overflow [regexp -all {<violation} [read $handle]]
+  set overflow [regexp -all -line {^violation type} [read $handle]]
   close $handle
 }
 puts "global route: $overflow congested gcells"
@@ -79,3 +80,9 @@ write_db $::env(OUTPUT)
 if {$markers} {
   error "detailed route left $markers violations"
 }
+
+# Parasitics for the hold repair that follows, extracted once the database is written,
+# because extraction drops the router's patches.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $reports.spef

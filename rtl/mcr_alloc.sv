@@ -237,12 +237,34 @@ module mcr_alloc
     end
   end
 
-  alloc_from_free_list: assert property (@(posedge clk_core) disable iff (rst_core) !handout_valid || any_free);
-  alloc_held_underflow: assert property (@(posedge clk_core) disable iff (rst_core) held_underflow == '0);
-  alloc_guaranteed_underflow: assert property (@(posedge clk_core) disable iff (rst_core) guaranteed_underflow == '0);
-  alloc_shared_underflow: assert property (@(posedge clk_core) disable iff (rst_core)
+`ifndef SYNTHESIS
+  // The checks wait for a first reset of the minimum length (four edges), because rst_core is
+  // itself a register and holds a random value until the reset pin has reached it.
+  logic [3:0] reset_history;
+  logic       reset_seen;
+
+  initial begin
+    reset_history = '0;
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk_core) begin
+    reset_history <= {reset_history[2:0], rst_core};
+    if (reset_history == '1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  alloc_from_free_list: assert property (@(posedge clk_core) disable iff (rst_core || !reset_seen)
+    !handout_valid || any_free);
+  alloc_held_underflow: assert property (@(posedge clk_core) disable iff (rst_core || !reset_seen)
+    held_underflow == '0);
+  alloc_guaranteed_underflow: assert property (@(posedge clk_core) disable iff (rst_core || !reset_seen)
+    guaranteed_underflow == '0);
+  alloc_shared_underflow: assert property (@(posedge clk_core) disable iff (rst_core || !reset_seen)
     !shared_decrement || shared_used != '0);
-  alloc_shared_overflow: assert property (@(posedge clk_core) disable iff (rst_core)
+  alloc_shared_overflow: assert property (@(posedge clk_core) disable iff (rst_core || !reset_seen)
     !shared_increment || shared_used != SHARED_BITS'(SHARED_CELLS));
+`endif
 
 endmodule

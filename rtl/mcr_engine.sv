@@ -290,14 +290,36 @@ module mcr_engine
     end
   end
 
-  lookup_single: assert property (@(posedge clk_core) disable iff (rst_core) (lkup_valid & (lkup_valid - 1'b1)) == '0);
-  lookup_on_odd_cycle: assert property (@(posedge clk_core) disable iff (rst_core) !request_valid || odd_cycle);
-  lookup_ports_apart: assert property (@(posedge clk_core) disable iff (rst_core)
+`ifndef SYNTHESIS
+  // The checks wait for a first reset of the minimum length (four edges), because rst_core is
+  // itself a register and holds a random value until the reset pin has reached it.
+  logic [3:0] reset_history;
+  logic       reset_seen;
+
+  initial begin
+    reset_history = '0;
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk_core) begin
+    reset_history <= {reset_history[2:0], rst_core};
+    if (reset_history == '1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  lookup_single: assert property (@(posedge clk_core) disable iff (rst_core || !reset_seen)
+    (lkup_valid & (lkup_valid - 1'b1)) == '0);
+  lookup_on_odd_cycle: assert property (@(posedge clk_core) disable iff (rst_core || !reset_seen)
+    !request_valid || odd_cycle);
+  lookup_ports_apart: assert property (@(posedge clk_core) disable iff (rst_core || !reset_seen)
     !(request_valid && check_valid && request_port == check_port));
-  lookup_decision_on_odd_cycle: assert property (@(posedge clk_core) disable iff (rst_core) !check_valid || odd_cycle);
-  lookup_answered: assert property (@(posedge clk_core) disable iff (rst_core)
+  lookup_decision_on_odd_cycle: assert property (@(posedge clk_core) disable iff (rst_core || !reset_seen)
+    !check_valid || odd_cycle);
+  lookup_answered: assert property (@(posedge clk_core) disable iff (rst_core || !reset_seen)
     ((lkup_done | lkup_refused) != '0) == answer_due[2]);
-  lookup_descriptors_together: assert property (@(posedge clk_core) disable iff (rst_core)
+  lookup_descriptors_together: assert property (@(posedge clk_core) disable iff (rst_core || !reset_seen)
     desc_valid == '0 || (lkup_done != '0 && !odd_cycle));
+`endif
 
 endmodule

@@ -59,14 +59,34 @@ module mcr_free_list
   assign any_free = tree[CELL_BITS].any[0];
   assign first_free = tree[CELL_BITS].index[0];
 
-  free_single_update: assert property (@(posedge clk_core) disable iff (rst_core)
+`ifndef SYNTHESIS
+  // The checks wait for a first reset of the minimum length (four edges), because rst_core is
+  // itself a register and holds a random value until the reset pin has reached it.
+  logic [3:0] reset_history;
+  logic       reset_seen;
+
+  initial begin
+    reset_history = '0;
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk_core) begin
+    reset_history <= {reset_history[2:0], rst_core};
+    if (reset_history == '1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  free_single_update: assert property (@(posedge clk_core) disable iff (rst_core || !reset_seen)
     !(drop_free_valid && release_free_valid));
-  free_drop_on_even_cycle: assert property (@(posedge clk_core) disable iff (rst_core) !drop_free_valid || !odd_cycle);
-  free_release_on_odd_cycle: assert property (@(posedge clk_core) disable iff (rst_core)
+  free_drop_on_even_cycle: assert property (@(posedge clk_core) disable iff (rst_core || !reset_seen)
+    !drop_free_valid || !odd_cycle);
+  free_release_on_odd_cycle: assert property (@(posedge clk_core) disable iff (rst_core || !reset_seen)
     !release_free_valid || odd_cycle);
-  free_allocated_once: assert property (@(posedge clk_core) disable iff (rst_core)
+  free_allocated_once: assert property (@(posedge clk_core) disable iff (rst_core || !reset_seen)
     !allocate_valid || (any_free && free_cells[first_free]));
-  free_released_once: assert property (@(posedge clk_core) disable iff (rst_core)
+  free_released_once: assert property (@(posedge clk_core) disable iff (rst_core || !reset_seen)
     !freed_valid || !free_cells[freed_cell]);
+`endif
 
 endmodule

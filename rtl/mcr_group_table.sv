@@ -79,10 +79,29 @@ module mcr_group_table
     end
   end
 
+`ifndef SYNTHESIS
+  // The checks wait for a first reset of the minimum length (four edges), because rst_core is
+  // itself a register and holds a random value until the reset pin has reached it.
+  logic [3:0] reset_history;
+  logic       reset_seen;
+
+  initial begin
+    reset_history = '0;
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk_core) begin
+    reset_history <= {reset_history[2:0], rst_core};
+    if (reset_history == '1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // lookups and accesses have their own cycles, and none comes before the clear ends
-  table_port_shared: assert property (@(posedge clk_core) disable iff (rst_core)
+  table_port_shared: assert property (@(posedge clk_core) disable iff (rst_core || !reset_seen)
     !(lookup_valid && (access_read || access_write)));
-  table_clear_alone: assert property (@(posedge clk_core) disable iff (rst_core)
+  table_clear_alone: assert property (@(posedge clk_core) disable iff (rst_core || !reset_seen)
     table_ready || !(lookup_valid || access_read || access_write));
+`endif
 
 endmodule

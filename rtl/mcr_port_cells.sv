@@ -109,14 +109,33 @@ module mcr_port_cells
     end
   end
 
+`ifndef SYNTHESIS
+  // The checks wait for a first reset of the minimum length (four edges), because core_reset
+  // is itself a register and holds a random value until the reset pin has reached it.
+  logic [3:0] reset_history;
+  logic       reset_seen;
+
+  initial begin
+    reset_history = '0;
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge core_clk) begin
+    reset_history <= {reset_history[2:0], core_reset};
+    if (reset_history == '1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // a cell is never taken without a credit, nor handed over to a full class
   always @(posedge core_clk) begin
-    if (!core_reset) begin
+    if (!core_reset && reset_seen) begin
       for (int k = 0; k < CLASSES; k++) begin
         assert (!taken[k] || credited[k] != '0);
         assert (!arrived[k] || int'(held[k]) < EMPTY_CELLS_HELD || taken[k]);
       end
     end
   end
+`endif
 
 endmodule

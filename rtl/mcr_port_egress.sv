@@ -154,12 +154,31 @@ module mcr_port_egress
     previous_index <= return_index;
   end
 
+`ifndef SYNTHESIS
+  // The checks wait for a first reset of the minimum length (four edges), because core_reset
+  // is itself a register and holds a random value until the reset pin has reached it.
+  logic [3:0] reset_history;
+  logic       reset_seen;
+
+  initial begin
+    reset_history = '0;
+    reset_seen = 1'b0;
+  end
+
   always @(posedge core_clk) begin
-    if (!core_reset) begin
+    reset_history <= {reset_history[2:0], core_reset};
+    if (reset_history == '1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (!core_reset && reset_seen) begin
       assert (!rd_valid || rd_last == (read_word == '1));
       assert (!return_valid || return_index == '0 || previous_valid && return_index == previous_index + 1'b1);
       assert (!(return_valid && return_index == '0) || phase == SLOT_BITS'(15 + READ_LATENCY));
     end
   end
+`endif
 
 endmodule

@@ -164,9 +164,27 @@ module mcr_port_lookup
     end
   end
 
+`ifndef SYNTHESIS
+  // The checks wait for a first reset of the minimum length (four edges), because core_reset
+  // is itself a register and holds a random value until the reset pin has reached it.
+  logic [3:0] reset_history;
+  logic       reset_seen;
+
+  initial begin
+    reset_history = '0;
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge core_clk) begin
+    reset_history <= {reset_history[2:0], core_reset};
+    if (reset_history == '1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // lookups only at phase 15, one response exactly six cycles later
   always @(posedge core_clk) begin
-    if (!core_reset) begin
+    if (!core_reset && reset_seen) begin
       assert (!lkup_valid || phase == 4'd15);
       assert (!present || record_known[choice][head[choice]]);
       assert (!(done_q && refused_q));
@@ -177,5 +195,6 @@ module mcr_port_lookup
       end
     end
   end
+`endif
 
 endmodule

@@ -75,14 +75,33 @@ module mcr_port_queues
     end
   end
 
+`ifndef SYNTHESIS
+  // The checks wait for a first reset of the minimum length (four edges), because core_reset
+  // is itself a register and holds a random value until the reset pin has reached it.
+  logic [3:0] reset_history;
+  logic       reset_seen;
+
+  initial begin
+    reset_history = '0;
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge core_clk) begin
+    reset_history <= {reset_history[2:0], core_reset};
+    if (reset_history == '1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // the top's queue credits keep every queue within QDEPTH
   always @(posedge core_clk) begin
-    if (!core_reset) begin
+    if (!core_reset && reset_seen) begin
       for (int k = 0; k < CLASSES; k++) begin
         assert (!pushed[k] || int'(count[k]) < QDEPTH || popped[k]);
         assert (!popped[k] || count[k] != '0);
       end
     end
   end
+`endif
 
 endmodule

@@ -246,10 +246,29 @@ module mcr_port_rx_check
   assign event_hop = normal_now && !length_bad && crc_match && hop_zero;
   assign event_delimiter = early_delimiter || late_delimiter;
 
+`ifndef SYNTHESIS
+  // The checks wait for a first reset of the minimum length (four edges), because core_reset
+  // is itself a register and holds a random value until the reset pin has reached it.
+  logic [3:0] reset_history;
+  logic       reset_seen;
+
+  initial begin
+    reset_history = '0;
+    reset_seen = 1'b0;
+  end
+
   always @(posedge core_clk) begin
-    if (!core_reset) begin
+    reset_history <= {reset_history[2:0], core_reset};
+    if (reset_history == '1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (!core_reset && reset_seen) begin
       assert (!(normal_now && early_valid));
     end
   end
+`endif
 
 endmodule

@@ -112,11 +112,30 @@ module mcr_port_tx_gearbox
     end
   end
 
+`ifndef SYNTHESIS
+  // The checks wait for a first reset of the minimum length (four edges), because core_reset
+  // is itself a register and holds a random value until the reset pin has reached it.
+  logic [3:0] reset_history;
+  logic       reset_seen;
+
+  initial begin
+    reset_history = '0;
+    reset_seen = 1'b0;
+  end
+
   always @(posedge core_clk) begin
-    if (!core_reset && lane_valid) begin
+    reset_history <= {reset_history[2:0], core_reset};
+    if (reset_history == '1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (!core_reset && reset_seen && lane_valid) begin
       assert (handover == (lane_index[1:0] == 2'd3));
       assert (handover == (mac_count == 2'd0));
     end
   end
+`endif
 
 endmodule

@@ -128,15 +128,34 @@ module mcr_port_write_stage
     end
   end
 
+`ifndef SYNTHESIS
+  // The checks wait for a first reset of the minimum length (four edges), because core_reset
+  // is itself a register and holds a random value until the reset pin has reached it.
+  logic [3:0] reset_history;
+  logic       reset_seen;
+
+  initial begin
+    reset_history = '0;
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge core_clk) begin
+    reset_history <= {reset_history[2:0], core_reset};
+    if (reset_history == '1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // staging overrun: word w may only arrive once word w - 16 of its own
   // flit is written, in this cycle at the latest
   always @(posedge core_clk) begin
-    if (!core_reset && stage_valid && stage_index[4]) begin
+    if (!core_reset && reset_seen && stage_valid && stage_index[4]) begin
       assert ((start || active) && current_cell == stage_cell && current_word >= stage_index - 5'd16);
     end
-    if (!core_reset && active && !start) begin
+    if (!core_reset && reset_seen && active && !start) begin
       assert (window_word[3:0] == read_entry);
     end
   end
+`endif
 
 endmodule

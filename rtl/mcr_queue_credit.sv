@@ -62,7 +62,28 @@ module mcr_queue_credit
     end
   end
 
-  queue_credit_underflow: assert property (@(posedge clk_core) disable iff (rst_core) underflow == '0);
-  queue_credit_overflow: assert property (@(posedge clk_core) disable iff (rst_core) overflow == '0);
+`ifndef SYNTHESIS
+  // The checks wait for a first reset of the minimum length (four edges), because rst_core is
+  // itself a register and holds a random value until the reset pin has reached it.
+  logic [3:0] reset_history;
+  logic       reset_seen;
+
+  initial begin
+    reset_history = '0;
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk_core) begin
+    reset_history <= {reset_history[2:0], rst_core};
+    if (reset_history == '1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  queue_credit_underflow: assert property (@(posedge clk_core) disable iff (rst_core || !reset_seen)
+    underflow == '0);
+  queue_credit_overflow: assert property (@(posedge clk_core) disable iff (rst_core || !reset_seen)
+    overflow == '0);
+`endif
 
 endmodule

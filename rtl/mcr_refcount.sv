@@ -66,12 +66,36 @@ module mcr_refcount
     free_cell <= decrement_cell;
   end
 
-  count_single_update: assert property (@(posedge clk_core) disable iff (rst_core) !(set_valid && decrement_valid));
-  count_set_on_odd_cycle: assert property (@(posedge clk_core) disable iff (rst_core) !set_valid || odd_cycle);
-  count_release_on_odd_cycle: assert property (@(posedge clk_core) disable iff (rst_core) !release_valid || odd_cycle);
-  count_underflow: assert property (@(posedge clk_core) disable iff (rst_core) !decrement_valid || current != '0);
+`ifndef SYNTHESIS
+  // The checks wait for a first reset of the minimum length (four edges), because rst_core is
+  // itself a register and holds a random value until the reset pin has reached it.
+  logic [3:0] reset_history;
+  logic       reset_seen;
+
+  initial begin
+    reset_history = '0;
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk_core) begin
+    reset_history <= {reset_history[2:0], rst_core};
+    if (reset_history == '1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  count_single_update: assert property (@(posedge clk_core) disable iff (rst_core || !reset_seen)
+    !(set_valid && decrement_valid));
+  count_set_on_odd_cycle: assert property (@(posedge clk_core) disable iff (rst_core || !reset_seen)
+    !set_valid || odd_cycle);
+  count_release_on_odd_cycle: assert property (@(posedge clk_core) disable iff (rst_core || !reset_seen)
+    !release_valid || odd_cycle);
+  count_underflow: assert property (@(posedge clk_core) disable iff (rst_core || !reset_seen)
+    !decrement_valid || current != '0);
 
   // a count that reaches zero frees its cell in release cycle 3, an odd cycle
-  release_freed: assert property (@(posedge clk_core) disable iff (rst_core) !free_valid || odd_cycle);
+  release_freed: assert property (@(posedge clk_core) disable iff (rst_core || !reset_seen)
+    !free_valid || odd_cycle);
+`endif
 
 endmodule
