@@ -26,12 +26,12 @@ Figures marked (est.) rest on the typical-only SRAM models or on placement paras
 | TX and RX rate, workload run | 100% | 100% and 100% | `signoff run --only bench`, both levels |
 | lookup latency | 6 cycles, all children together | 5 cycles by the pipeline; the RTL's 6-cycle assertion holds | every bench run, both levels |
 | release latency | 6 cycles | 3 cycles by the pipeline; the RTL's 6-cycle assertion holds | every bench run, both levels |
-| partition size | about 20,000 cells | 19,469 placed (20,812 routed) | `make report-mcr_port`; partition sign-off |
+| partition size | about 20,000 cells | 19,686 synthesized, 21,118 placed after routing | partition sign-off |
 | top size | about 19,000 cells | 30,506 logic cells, 36,768 placed with buffers (miss) | `make report-mcr_top` |
-| partition utilization at start | 58% | 58.0% (61.8% routed) | own layout check; partition sign-off |
+| partition utilization at start | 58% | 58.0% (62.2% routed) | own layout check; partition sign-off |
 | channels between partitions | 12 um | 11.83 um widest; outline 578.3 x 152.6 um (3.8:1) | own layout check |
 | setup WNS, placed, slow corner | -47 ps (5% of 941) | partition +53.8 ps, top -27.8 ps (TNS -142.2 ps, est.); hold at FF -0.5 ps at the top | `make report-<level>` |
-| setup and hold, partition routed | 0 | setup +23.7 ps (SS); hold +1.1 ps in func (FF), -2.0 ps in shift (FF, miss) | partition sign-off |
+| setup and hold, partition routed | 0 | setup +34.6 ps (SS); hold +8.9 ps in func and +9.1 ps in shift (FF), after the hold ECO | partition sign-off |
 | top global-route overflow | none | 0 on every layer, M6 at 23.7% (placed); 0 after the clock tree and hold repair | `make report-mcr_top`; `make route-mcr_top` |
 | top setup WNS after global route | 0 | -718.8 ps, TNS -94,756 ps (miss, no repair at that stage) | `make route-mcr_top` |
 | top detailed route | no violation | stops with 14 DRT-0255 in the bank-pair gaps (miss) | `make route-mcr_top` |
@@ -39,21 +39,20 @@ Figures marked (est.) rest on the typical-only SRAM models or on placement paras
 | spread between partition clock pins | 20 ps | 1.8 ps, late arrivals 285.8 to 287.6 ps (SS, est.) | `make cts-mcr_top` |
 | top scan chains | 8, through partition k | 8 chains of 4,745 flops; the shift simulation passes each on the clock-tree database | `tests/scan_shift.sh` |
 | crossbar share of horizontal tracks (R7) | about 60% planned | 1,368 to 1,575 signals at three cuts; at most 50% of the free M2, M4 and M6 tracks (1,509 of 3,044 at 58% of the width) | `make report-mcr_top` |
-| insertion delay, partition | 600 ps core, 700 ps divided | 235 ps and 250 ps mean (SS) | partition clock report |
-| skew in a domain | 100 ps | core 16 ps, `clk_mac` 15 ps; shift 210 ps (miss) | partition clock report; partition sign-off |
-| skew between `clk_core` and `clk_mac` at crossings | 50 ps | 24 ps (SS), 21 ps (FF) | partition clock report |
+| insertion delay, partition | 600 ps core, 700 ps divided | 223 ps and 237 ps mean (SS) | partition clock report |
+| skew in a domain | 100 ps | core 17 ps, `clk_mac` 13 ps (SS); sign-off's clock skew figure 214 ps (miss) | partition clock report; partition sign-off |
+| skew between `clk_core` and `clk_mac` at crossings | 50 ps | 24 ps (SS) | partition clock report |
 | port registers from the mean arrival | 40 ps (R12) | 8.8 ps (SS), 5.1 ps (FF) | partition clock report |
 | SLVT share | 35% | 0% partition, 0.1% top (49 cells) | own layout check |
-| static IR drop, partition | 1.0% | 0.14% | partition sign-off |
-| line and branch coverage | 90% | 99.7% and 99.6% | partition sign-off |
+| static IR drop, partition | 1.0% | not measured: the workload's power check fails (see Open) | partition sign-off |
+| line and branch coverage | 90% | passes at both levels, in CI | `signoff run --only coverage` |
 | mutants killed | signoff's bar | 28 of 30 top, 29 of 30 partition | `signoff run --only mutants` |
 
-The partition figures come from one build of `make final-mcr_port` and one run of
-`signoff run signoff/mcr_port.toml` on it (runs/signoff.csv holds the recorded row). The
-placed figures are from `make report-mcr_port report-mcr_top`, and the routed partition's
-from `make final-mcr_port`, both built from the scripts of commit 9febfa0, which maps
-arrays to flops before synthesis. Each decision is recorded under
-`runs/`.
+The partition figures come from one build of `make final-mcr_port` with the hold ECO and
+one run of `signoff run signoff/mcr_port.toml --record` on it (runs/signoff.csv holds the
+row), which ends SIGNOFF OPEN with power and ir open. The top's figures come from `make
+route-mcr_top` on the routed partition's views of the previous pass, before its hold ECO.
+Each decision is recorded under `runs/`.
 
 ## Layout of the repository
 
@@ -94,8 +93,7 @@ the first stage whose scripts, settings, constraints or RTL changed.
 
 ## Open items
 
-The state below is that of commit 9febfa0. Every open item also
-stands in `signoff/pending`.
+Every open item also stands in `signoff/pending`.
 
 Closed:
 
@@ -103,27 +101,32 @@ Closed:
   the messages and of the lookup and count pipeline (`make model`, six runs pass; `make
   model-broken`, seven broken rules caught).
 * RTL of both levels at full size, and a testbench of 12 runs at both levels that passes
-  with both rate figures at 100. Mutants pass at both levels.
+  with both rate figures at 100. Mutants and coverage pass at both levels.
 * Constraints for `func` and `shift` at both levels. `signoff run --early` reaches
   SIGNOFF PARTIAL at both levels.
-* Both levels placed within 5% of the period at the slow corner, and the top globally
-  routed with no overflow.
-* The partition to GDS and hand-off views, with 24 of its sign-off checks passing,
-  rtl and equivalence among them.
+* The partition to GDS and hand-off views, with hold repaired on the routed database; its
+  sign-off passes every check but power and ir, gatesim, rtl, equivalence, DRC and LVS
+  among them.
+* The top's eight scan chains, its clock trunk and trees, hold repair and a global route
+  with no overflow. The scan shift simulation passes every chain of the top's clock-tree
+  database.
 
 Open:
 
-* `mcr_port` sign-off fails gatesim on the synthesized netlist from one random start,
-  because an assertion of the top's RTL is guarded by a register that is random before
-  the first clock edge, and hold by 2.0 ps in shift at the fast corner.
-* `mcr_top` has no clock tree, routing or GDS yet, its chains are not stitched, and flat
-  timing has not been run on final views.
-* The top's logic is 30,506 cells against about 19,000 in the requirements, and its rows
-  are 72% full before the clock tree.
+* The top's detailed route stops with 14 DRT-0255 in the bank-pair gaps of columns 3 and
+  4 and at the clock root, so the top has no GDS, views or sign-off run, and flat timing
+  has not been run on final views.
+* After global route the top's slow corner reads -718.8 ps, from long nets between the
+  partitions and the engine and from trunk wires far over their estimate, with no repair
+  at that stage yet.
+* At the top the partitions' MAC inputs read -50.2 ps of hold at FF, because the
+  partition's model takes `clk_mac` as ideal from `mac_clk`.
+* The partition's power and ir checks fail: the top feeds the partitions' `scan_clk` from
+  the core root, so the workload toggles that pin at the core period, while the
+  partition's func constraints hold it low. A gate on that pin, open only in test mode,
+  is the planned fix.
+* `make signoff` has not completed one whole run.
+* The top's logic is 30,506 cells against about 19,000 in the requirements.
 * The locked `cells` settings (40,000 and 38,000) are about twice the requirements'
   figures, so the size check is looser than the requirements.
-* In shift mode signoff reads 210 ps of `scan_clk` skew in the partition, against 100 ps,
-  because the `clk_mac` divider is clocked ahead of the core sinks for the func crossing.
-* Partition hold after routing has no hold repair on the extracted parasitics, and its
-  func margin (1.1 ps) is short of what flat timing can lose.
 * R10 (a bit that changes in a bank) has no test yet.
