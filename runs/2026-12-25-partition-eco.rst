@@ -50,7 +50,10 @@ views are now written by the same script as the placed ones, with the extracted 
 
 The ``clk_mac`` divider takes its clock from a copy of the core mux whose scan leg comes from
 the core tree's nearest leaf, so that in shift it is clocked with the other ``scan_clk``
-sinks. Sign-off's clock skew figure for the partition is still 214 ps.
+sinks. The ``scan_clk`` skew in shift fell from 210 to 64 ps at SS. Sign-off's clock skew
+figure for the partition still reads 214 ps, from the functional mode, where it counts the
+divider register, clocked about 180 ps ahead of the tree on purpose, among the ``clk_core``
+sinks; the other 3,605 sinks span 43 ps.
 
 Open
 ----

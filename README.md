@@ -39,8 +39,8 @@ Figures marked (est.) rest on the typical-only SRAM models or on placement paras
 | spread between partition clock pins | 20 ps | 1.8 ps, late arrivals 285.8 to 287.6 ps (SS, est.) | `make cts-mcr_top` |
 | top scan chains | 8, through partition k | 8 chains of 4,745 flops; the shift simulation passes each on the clock-tree database | `tests/scan_shift.sh` |
 | crossbar share of horizontal tracks (R7) | about 60% planned | 1,368 to 1,575 signals at three cuts; at most 50% of the free M2, M4 and M6 tracks (1,509 of 3,044 at 58% of the width) | `make report-mcr_top` |
-| insertion delay, partition | 600 ps core, 700 ps divided | 223 ps and 237 ps mean (SS) | partition clock report |
-| skew in a domain | 100 ps | core 17 ps, `clk_mac` 13 ps (SS); sign-off's clock skew figure 214 ps (miss) | partition clock report; partition sign-off |
+| insertion delay, partition | 600 ps core, 700 ps divided | 236 ps and 250 ps mean (SS) | partition clock report |
+| skew in a domain | 100 ps | core 17 ps, `clk_mac` 12 ps (SS); `scan_clk` in shift 64 ps (SS); sign-off's figure 214 ps, which counts the `clk_mac` divider among the core sinks (miss) | partition clock report; partition sign-off |
 | skew between `clk_core` and `clk_mac` at crossings | 50 ps | 24 ps (SS) | partition clock report |
 | port registers from the mean arrival | 40 ps (R12) | 8.8 ps (SS), 5.1 ps (FF) | partition clock report |
 | SLVT share | 35% | 0% partition, 0.1% top (49 cells) | own layout check |
