@@ -859,9 +859,10 @@ to at most 35% of the cells at each level.
 In the top, the core clock mux stands at the ``clk_core`` pin and feeds one strong root
 driver. Three trees start there: the register tree of the top's own flops, the partition
 trunk and the ``clk_half`` divider. The trunk is a balanced binary tree of LVT buffers
-along the column band, and each of its eight leaves drives both clock pins of one
-partition, because the top gives the partitions the core root as their ``scan_clk`` too.
-One trunk then serves both modes. The register tree uses LVT buffers as well, since in
+along the column band, and each of its eight leaves drives the partition's ``clk_core``
+pin and a clock gate on its ``scan_clk`` pin. The gate passes the core root only while
+``test_mode`` is 1 and holds the pin low otherwise, because the partition's functional
+constraints take ``scan_clk`` as quiet. One trunk then serves both modes. The register tree uses LVT buffers as well, since in
 RVT the trunk alone took 376 ps to the partition pins at the slow corner. Each SRAM has a
 leaf buffer of its own, fed from the parent of the nearest register leaf. The group-table
 macros are fed one level earlier, so that their 50 ps input hold is met with fewer hold

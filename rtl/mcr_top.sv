@@ -259,6 +259,19 @@ module mcr_top
     .half_phase(half_phase)
   );
 
+  // Each partition's scan clock is the core root in test mode and held low otherwise, because
+  // the partition's functional constraints take its scan_clk pin as quiet.
+  logic [PORTS-1:0] port_scan_clock;
+
+  for (genvar p = 0; p < PORTS; p++) begin : port_scan_gate
+    mcr_clk_mux u_mux (
+      .clk(1'b0),
+      .scan_clk(core_clock),
+      .test_mode(test_mode),
+      .clk_out(port_scan_clock[p])
+    );
+  end
+
   // reset and slot schedule
   mcr_reset u_reset (
     .clk(core_clock),
@@ -278,7 +291,7 @@ module mcr_top
   // partitions
   mcr_port u_port0 (
     .clk_core(core_clock),
-    .scan_clk(core_clock),
+    .scan_clk(port_scan_clock[0]),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(scan_in[0]),
@@ -333,7 +346,7 @@ module mcr_top
 
   mcr_port u_port1 (
     .clk_core(core_clock),
-    .scan_clk(core_clock),
+    .scan_clk(port_scan_clock[1]),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(scan_in[1]),
@@ -388,7 +401,7 @@ module mcr_top
 
   mcr_port u_port2 (
     .clk_core(core_clock),
-    .scan_clk(core_clock),
+    .scan_clk(port_scan_clock[2]),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(scan_in[2]),
@@ -443,7 +456,7 @@ module mcr_top
 
   mcr_port u_port3 (
     .clk_core(core_clock),
-    .scan_clk(core_clock),
+    .scan_clk(port_scan_clock[3]),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(scan_in[3]),
@@ -498,7 +511,7 @@ module mcr_top
 
   mcr_port u_port4 (
     .clk_core(core_clock),
-    .scan_clk(core_clock),
+    .scan_clk(port_scan_clock[4]),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(scan_in[4]),
@@ -553,7 +566,7 @@ module mcr_top
 
   mcr_port u_port5 (
     .clk_core(core_clock),
-    .scan_clk(core_clock),
+    .scan_clk(port_scan_clock[5]),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(scan_in[5]),
@@ -608,7 +621,7 @@ module mcr_top
 
   mcr_port u_port6 (
     .clk_core(core_clock),
-    .scan_clk(core_clock),
+    .scan_clk(port_scan_clock[6]),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(scan_in[6]),
@@ -663,7 +676,7 @@ module mcr_top
 
   mcr_port u_port7 (
     .clk_core(core_clock),
-    .scan_clk(core_clock),
+    .scan_clk(port_scan_clock[7]),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(scan_in[7]),

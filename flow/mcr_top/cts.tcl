@@ -109,6 +109,8 @@ foreach iterm [$core_root getITerms] {
   set master [[$iterm getInst] getMaster]
   if {[$master getName] eq "mcr_port"} {
     dict lappend partition_pins [$iterm getInst] $iterm
+  } elseif {[regexp {^port_scan_gate\W*(\d+)\W*u_mux/} [[$iterm getInst] getName] -> port]} {
+    dict lappend partition_pins [$block findInst u_port$port] $iterm
   } elseif {[$master isBlock]} {
     lappend memory_pins $iterm
   } elseif {![string match SDFH* [$master getName]] && ![string match DLL* [$master getName]]} {
@@ -188,7 +190,7 @@ set trunk_y 0
 set pin_x {}
 foreach port [lsort -integer [lmap inst [dict keys $partition_pins] {string range [$inst getName] 6 end}]] {
   set inst [$block findInst u_port$port]
-  set box [[lindex [dict get $partition_pins $inst] 0] getBBox]
+  set box [[$inst findITerm clk_core] getBBox]
   lappend pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set trunk_y [expr {max($trunk_y, [[$inst getBBox] yMax] + [ord::microns_to_dbu 2.0])}]
 }
@@ -222,6 +224,17 @@ proc trunk_node {first last input from_x} {
 set centre_x [expr {([lindex $pin_x 0] + [lindex $pin_x end]) / 2}]
 set trunk_root [trunk_node 0 [expr {[llength $pin_x] - 1}] $core_root $centre_x]
 puts "partition trunk: $trunk_count buffers at y [ord::dbu_to_microns $trunk_y] um"
+
+# Each partition's scan clock gate stands beside its leaf, over the partition's scan_clk pin.
+set gates 0
+foreach inst [$block getInsts] {
+  if {![regexp {^port_scan_gate\W*(\d+)\W*u_mux/} [$inst getName] -> port]} continue
+  set pin_box [[[$block findInst u_port$port] findITerm scan_clk] getBBox]
+  $inst setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] $trunk_y
+  $inst setPlacementStatus PLACED
+  incr gates
+}
+puts "partition scan clock gates: $gates cells"
 
 # Each SRAM clock pin (25 fF) gets a strong leaf buffer of its own, beside the pin and fed by
 # the parent of the nearest register leaf. Hung on the register leaves themselves, the pins
@@ -364,7 +377,7 @@ detailed_placement
 
 # Clock cells stay where the balance was measured, while hold buffers are legalized around them.
 foreach inst [$block getInsts] {
-  if {[regexp {(^|/)(clk|clkbuf_)} [$inst getName]]} {
+  if {[regexp {(^|/)(clk|clkbuf_)|^port_scan_gate} [$inst getName]]} {
     $inst setPlacementStatus LOCKED
   }
 }

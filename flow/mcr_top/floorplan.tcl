@@ -89,8 +89,19 @@ set bank_width [ord::dbu_to_microns [$bank_master getWidth]]
 set table_master [$db findMaster fakeram7_256x32]
 set table_width [ord::dbu_to_microns [$table_master getWidth]]
 set macro_height [ord::dbu_to_microns [$bank_master getHeight]]
+# The SRAMs' pins sit on the M4 tracks only when a macro's origin is on the M4 pitch as well
+# as on a row. At 18 nm off the tracks, detailed routing found no path to some of them
+# (DRT-0255).
+set track_pitch [[[ord::get_db_tech] findLayer M4] getPitch]
+set row_dbu [$site getHeight]
+set a $row_dbu
+set b $track_pitch
+while {$b} {
+  lassign [list $b [expr {$a % $b}]] a b
+}
+set macro_grid [ord::dbu_to_microns [expr {$row_dbu * $track_pitch / $a}]]
 set north_y [snap [expr {$partition_y + $partition_height + $column_band_height
-  + ($north_band_height - $macro_height) / 2}] $row_height]
+  + ($north_band_height - $macro_height) / 2}] $macro_grid]
 set tables {}
 foreach entry [lsort -dictionary -index 0 [lmap inst [by_master fakeram7_256x32] {list [$inst getName] $inst}]] {
   lappend tables [lindex $entry 1]
@@ -192,8 +203,12 @@ dict for {port inst} $partitions {
   }
 }
 
-# control fabric, system and test pins in the middle of the north edge, clock at the centre
-place_pin -pin_name clk_core -layer $pin_layer -location [list $centre [expr {$die_height - $pin_depth / 2}]] \
+# Control fabric, system and test pins in the middle of the north edge, clock at the centre.
+# place_pin keeps the location as given, so the clock pin is put on a track of its layer.
+set track_offset [ord::dbu_to_microns [lindex [[$block findTrackGrid $layer] getGridX] 0]]
+set layer_pitch [ord::dbu_to_microns [$layer getPitch]]
+set clock_x [expr {$track_offset + round(($centre - $track_offset) / $layer_pitch) * $layer_pitch}]
+place_pin -pin_name clk_core -layer $pin_layer -location [list $clock_x [expr {$die_height - $pin_depth / 2}]] \
   -pin_size [list $pin_width $pin_depth]
 set north_west {axi_aw* axi_w* axi_b* axi_aresetn}
 set north_middle {rst_n half_sync irq scan_clk test_mode scan_en scan_in* scan_out*}

@@ -29,6 +29,8 @@ if {$overflow} {
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_tns -max
+report_checks -path_delay max -group_path_count 10 -format end
+report_checks -path_delay max -fields {capacitance slew fanout} -digits 1
 
 # No repair at global route in this pass: repair_design under incremental routing made no
 # progress in 10 minutes on the first of 45,540 nets, so the misses are left for the ECO on the
