@@ -11,6 +11,7 @@ mcr_port,excepted_endpoints,0
 mcr_port,exceptions,5
 mcr_port,hold_slack_ns,0.008876
 mcr_port,period_ns,0.94118
+mcr_port,power_mw,11.0663
 mcr_port,setup_slack_ns,0.034619
 mcr_port,synth_cells,19686
 mcr_port,timed_endpoints,17290
