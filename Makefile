@@ -94,8 +94,12 @@ runs/%-place.png: $(BUILD)/%/detail.done flow/picture.tcl flow/picture.py
 	INPUT=$(BUILD)/$*/detail.odb OUTPUT=$@ openroad -no_init -no_splash -exit flow/picture.tcl \
 	  > $(BUILD)/$*/logs/picture.log 2>&1 || { tail -20 $(BUILD)/$*/logs/picture.log; exit 1; }
 
+# routed layout pictures for runs/, drawn from the final GDS
+runs/%-final.png: $(BUILD)/%/final.done flow/gds_picture.py
+	klayout -zz -r flow/gds_picture.py -rd gds=$(BUILD)/$*/final.gds -rd out=$@ -rd width=800
+
 # targets by level
-.PHONY: synth-% floorplan-% place-% repair-% detail-% abstract-mcr_port report-% picture-%
+.PHONY: synth-% floorplan-% place-% repair-% detail-% abstract-mcr_port report-% picture-% final-picture-%
 synth-%: $(BUILD)/%/synth.done ;
 floorplan-%: $(BUILD)/%/grid.done ;
 place-%: $(BUILD)/%/place.done ;
@@ -104,6 +108,7 @@ detail-%: $(BUILD)/%/detail.done ;
 abstract-mcr_port: $(BUILD)/mcr_port/views.done ;
 report-%: $(BUILD)/%/report.done ;
 picture-%: runs/%-place.png ;
+final-picture-%: runs/%-final.png ;
 
 # Whole sign-off: both levels rebuilt to GDS, the command on each, and the project's own
 # checks with their bad cases. The partition's run can go while the top is built (make -j2),
