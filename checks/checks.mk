@@ -8,8 +8,8 @@ OWN_PORT_DB ?= $(BUILD)/mcr_port/$(OWN_STAGE).odb
 OWN_PORT_START_DB ?= $(BUILD)/mcr_port/scan.odb
 OWN_TOP_NETLIST ?= $(BUILD)/signoff/mcr_top/layout/final.v
 OWN_PORT_NETLIST ?= $(BUILD)/signoff/mcr_port/layout/final.v
-OWN_TOP_SPEF ?= $(BUILD)/signoff/mcr_top/parasitics/{corner}.spef
-OWN_PORT_SPEF ?= $(BUILD)/signoff/mcr_port/parasitics/{corner}.spef
+OWN_TOP_SPEF ?= $(BUILD)/signoff/mcr_top/parasitics/{CORNER}.spef
+OWN_PORT_SPEF ?= $(BUILD)/signoff/mcr_port/parasitics/{CORNER}.spef
 
 # With OWN_ESTIMATE=1, flat timing writes the netlists from the databases and estimates
 # their parasitics from placement. It says so, and such a run signs nothing off.

@@ -1,14 +1,19 @@
 # Usage: tclsh checks/flat_timing.tcl --top-netlist FILE --port-netlist FILE --top-spef FILE
 # --port-spef FILE, or with --estimate --top-db FILE --port-db FILE to time placed databases on
 # estimated parasitics. Each input may come from the environment instead (TOP_NETLIST and so
-# on), and {corner} in a SPEF name stands for slow or fast. Also --modes, --corners, --case (a
-# script sourced after the constraints), --out and --threads.
+# on). In a SPEF name, {corner} stands for slow or fast and {CORNER} for SS or FF, as signoff
+# names its extractions. Also --modes, --corners, --case (a script sourced after the
+# constraints), --out and --threads.
 set options [dict create top_netlist TOP_NETLIST port_netlist PORT_NETLIST top_spef TOP_SPEF port_spef PORT_SPEF \
   top_db TOP_DB port_db PORT_DB]
 set settings [dict create modes {func shift} corners {slow fast} case "" out build/own/flat_timing threads 4 estimate 0]
 dict for {option variable} $options {
   dict set settings $option [expr {[info exists ::env($variable)] ? $::env($variable) : ""}]
 }
+proc corner_names {corner} {
+  return [list "{corner}" $corner "{CORNER}" [dict get {slow SS fast FF} $corner]]
+}
+
 for {set i 0} {$i < [llength $argv]} {incr i} {
   set option [string map {- _} [string range [lindex $argv $i] 2 end]]
   if {$option eq "estimate"} {
@@ -99,7 +104,7 @@ if {$estimate} {
   }
   foreach {level file} [list top $top_spef partition $port_spef] {
     foreach corner $corners {
-      set path [string map [list "{corner}" $corner] $file]
+      set path [string map [corner_names $corner] $file]
       if {$path eq "" || ![file readable $path]} {
         fail "missing $level SPEF '$path': extract the routed $level, or time on placement with --estimate"
       }
@@ -123,7 +128,7 @@ foreach mode $modes {
     }
     set result $out/${mode}_$corner.txt
     lappend sessions $mode $corner $result
-    set corner_name [list "{corner}" $corner]
+    set corner_name [corner_names $corner]
     lappend jobs [list [list TOP_NETLIST=$top_netlist PORT_NETLIST=$port_netlist \
       TOP_SPEF=[string map $corner_name $top_spef] PORT_SPEF=[string map $corner_name $port_spef] \
       PARASITICS=$parasitics MODE=$mode CORNER=$corner RESULT=$result CASE=$case] \
