@@ -43,6 +43,11 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a chain changes from clk_core to clk_half and where each chain leaves the top"
 
+[[allow]]
+what = "unread_input"
+names = ["axi_wdata[13]", "axi_wdata[14]", "axi_wdata[15]", "axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]"]
+reason = "no register stores write-data bits 31:13, because the widest writable field, a group-table entry, ends at bit 12 and the bits above it are ignored on write"
+
 # scan_clk as each partition forwards it in shift, with scan_clk's own bars
 [[timing.clock]]
 name = "scan_clk_mac*"
