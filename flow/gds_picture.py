@@ -8,6 +8,7 @@ view = pya.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
+view.set_config("cell-box-visible", "false")
 view.load_layout(gds, 0)
 view.max_hier()
 view.clear_layers()
@@ -19,7 +20,8 @@ for number, name, colour in metals:
     node.frame_color = colour
     node.dither_pattern = 1
     view.insert_layer(view.end_layers(), node)
-view.zoom_fit()
-box = view.box()
+box = view.cellview(0).cell.dbbox()
 height = int(int(width) * box.height() / box.width())
+view.resize(int(width), height)
+view.zoom_box(box)
 view.save_image(out, int(width), height)
