@@ -18,3 +18,9 @@ date,level,stage,build,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_a
 2026-12-25,mcr_top,cts,hold per corner with table macros early,-62.7,-300.7,3.0,,,,,2026-12-25-top-backend.rst
 2026-12-25,mcr_top,global route,first back end,-718.8,-94756.3,,0,,,,2026-12-25-top-backend.rst
 2026-12-25,mcr_top,detail route,first back end,,,,,,,,2026-12-25-top-backend.rst (stopped with DRT-0255)
+2026-12-25,mcr_port,signoff,first make signoff,34.6,0,8.9,0,0,3146.8,21118,2026-12-25-first-pass.rst (SIGNOFF PASS)
+2026-12-25,mcr_top,cts,first make signoff,-350.4,,-190.7,,,,,2026-12-25-first-pass.rst
+2026-12-25,mcr_top,global route,first make signoff,-1351.7,-125077.7,,0,,,,2026-12-25-first-pass.rst
+2026-12-25,mcr_top,global route,platform 25% adjustment on placed partition views,,,,,,,,2026-12-25-first-pass.rst (stopped after two hours)
+2026-12-25,mcr_top,detail route,first make signoff,,,,,70030,5491.4,,2026-12-25-first-pass.rst (two iterations)
+2026-12-25,mcr_top,signoff,first make signoff,-1382.8,,-521.0,,8386,5539.8,,2026-12-25-first-pass.rst (SIGNOFF FAIL)

@@ -16,3 +16,20 @@ mcr_port,setup_slack_ns,0.034619
 mcr_port,synth_cells,19686
 mcr_port,timed_endpoints,17290
 mcr_port,wire_length_um,90063.4
+mcr_top,bench_cycles,16402
+mcr_top,bench_rx_rate_pct,100
+mcr_top,bench_tx_rate_pct,100
+mcr_top,bench_workload_from_ns,1556
+mcr_top,bench_workload_to_ns,14761
+mcr_top,cell_area_um2,5539.83
+mcr_top,core_area_um2,85567.2
+mcr_top,die_area_um2,88720
+mcr_top,excepted_endpoints,0
+mcr_top,exceptions,5
+mcr_top,hold_slack_ns,-0.520946
+mcr_top,period_ns,0.94118
+mcr_top,power_mw,133.28
+mcr_top,setup_slack_ns,-1.38279
+mcr_top,synth_cells,32898
+mcr_top,timed_endpoints,31957
+mcr_top,wire_length_um,858843

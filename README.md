@@ -10,49 +10,49 @@ seven. The block is built in ASAP7 at 1.0625 GHz (941 ps) as one hardened port p
 read and write crossbars, the replication engine, the buffer control and the AXI4-Lite
 register block.
 
-![mcr_top after detailed placement: partitions on the south edge, bank pairs and the group table in the north band](runs/mcr_top-place.png)
+![mcr_top routed, M1 to M7: partitions on the south edge, bank pairs and the group table in the north band](runs/mcr_top-final.png)
 
-The design is **not signed off**. The partition has been taken to GDS and through the
-sign-off command. The top has been taken through scan stitching, clock trees, hold repair
-and global routing, and its detailed routing stops in the bank-pair gaps, so it has no GDS
-and no sign-off run yet. What is open is listed at the end and in `signoff/pending`.
+The design is **not signed off**. In the first whole `make signoff` run, the partition
+ends SIGNOFF PASS. The top was taken to GDS with a detailed route that stops after two
+iterations with 70,030 markers, and its sign-off run ends SIGNOFF FAIL. What is open is
+listed at the end and in `signoff/pending`.
 
 ## Targets and results
 
 Figures marked (est.) rest on the typical-only SRAM models or on placement parasitics.
+"First `make signoff`" is the first whole run, recorded in
+`runs/2026-12-25-first-pass.rst`, with flat timing run again after it.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| TX and RX rate, workload run | 100% | 100% and 100% | `signoff run --only bench`, both levels |
+| TX and RX rate, workload run | 100% | 100% and 100% | first `make signoff`, bench at both levels |
 | lookup latency | 6 cycles, all children together | 5 cycles by the pipeline; the RTL's 6-cycle assertion holds | every bench run, both levels |
 | release latency | 6 cycles | 3 cycles by the pipeline; the RTL's 6-cycle assertion holds | every bench run, both levels |
-| partition size | about 20,000 cells | 19,686 synthesized, 21,118 placed after routing | partition sign-off |
-| top size | about 19,000 cells | 30,506 logic cells, 36,768 placed with buffers (miss) | `make report-mcr_top` |
-| partition utilization at start | 58% | 58.0% (62.2% routed) | own layout check; partition sign-off |
-| channels between partitions | 12 um | 11.83 um widest; outline 578.3 x 152.6 um (3.8:1) | own layout check |
-| setup WNS, placed, slow corner | -47 ps (5% of 941) | partition +53.8 ps, top -27.8 ps (TNS -142.2 ps, est.); hold at FF -0.5 ps at the top | `make report-<level>` |
-| setup and hold, partition routed | 0 | setup +34.6 ps (SS); hold +8.9 ps in func and +9.1 ps in shift (FF), after the hold ECO | partition sign-off |
-| top global-route overflow | none | 0 on every layer, M6 at 23.7% (placed); 0 after the clock tree and hold repair | `make report-mcr_top`; `make route-mcr_top` |
-| top setup WNS after global route | 0 | -718.8 ps, TNS -94,756 ps (miss, no repair at that stage) | `make route-mcr_top` |
-| top detailed route | no violation | stops with 14 DRT-0255 in the bank-pair gaps (miss) | `make route-mcr_top` |
-| top `clk_core` insertion, placed, with the partition's own | 600 ps | registers 512 ps, partitions 502 ps (267 ps at the pins), `clk_half` 511 ps (SS, est.) | `make cts-mcr_top` |
-| spread between partition clock pins | 20 ps | 1.8 ps, late arrivals 285.8 to 287.6 ps (SS, est.) | `make cts-mcr_top` |
-| top scan chains | 8, through partition k | 8 chains of 4,745 flops; the shift simulation passes each on the clock-tree database | `tests/scan_shift.sh` |
-| crossbar share of horizontal tracks (R7) | about 60% planned | 1,368 to 1,575 signals at three cuts; at most 50% of the free M2, M4 and M6 tracks (1,509 of 3,044 at 58% of the width) | `make report-mcr_top` |
-| insertion delay, partition | 600 ps core, 700 ps divided | 236 ps and 250 ps mean (SS) | partition clock report |
-| skew in a domain | 100 ps | core 17 ps, `clk_mac` 12 ps (SS); `scan_clk` in shift 64 ps (SS); sign-off's figure 214 ps, which counts the `clk_mac` divider among the core sinks (miss) | partition clock report; partition sign-off |
-| skew between `clk_core` and `clk_mac` at crossings | 50 ps | 24 ps (SS) | partition clock report |
-| port registers from the mean arrival | 40 ps (R12) | 8.8 ps (SS), 5.1 ps (FF) | partition clock report |
-| SLVT share | 35% | 0% partition, 0.1% top (49 cells) | own layout check |
-| static IR drop, partition | 1.0% | not measured: the workload's power check fails (see Open) | partition sign-off |
+| partition size | about 20,000 cells | 19,686 synthesized, 21,118 after routing | first `make signoff` |
+| top size | about 19,000 cells | 32,898 synthesized, 30,506 logic cells after placement (miss) | first `make signoff`; `make report-mcr_top` |
+| partition utilization at start | 58% | 58.00% (61.64% routed) | first `make signoff`, own layout check |
+| channels between partitions | 12 um | 11.99 um widest; outline 581.58 x 152.55 um (3.81:1) | first `make signoff`, own layout check |
+| setup WNS, placed, slow corner | -47 ps (5% of 941) | partition +53.8 ps, top -27.8 ps (TNS -142.2 ps, est.) | `make report-<level>`, earlier build |
+| partition sign-off | SIGNOFF PASS | PASS, 26 checks: setup +34.6 ps (SS), hold +8.9 ps (FF), DRC and LVS clean | first `make signoff` |
+| partition power and IR drop | 1.0% drop | 11.07 mW, 0.14% | first `make signoff` |
+| top sign-off | SIGNOFF PASS | FAIL: 10 checks pass, the rest listed in `signoff/pending` (miss) | first `make signoff` |
+| top setup and hold, routed | 0 | setup -1,382.8 ps (SS), hold -250.8 ps func and -521.0 ps shift (SS) (miss) | first `make signoff` |
+| top global route | no overflow | none at a layer adjustment of zero; at the platform's 25% not ended after two hours | first `make signoff`; trial |
+| top setup WNS after global route | 0 | -1,351.7 ps, TNS -125,078 ps (miss, no repair at that stage) | first `make signoff`, route stage |
+| top detailed route | no violation | stops after two iterations with 70,030 markers (miss) | first `make signoff`, route stage |
+| top static IR drop | 2% | VSS 2.57% (miss), on a route with 624 shorts | first `make signoff` |
+| `clk_core` insertion with the partition's own | 600 ps | 513.7 ps registers, 512.5 ps partitions (est.); 937.2 ps flat on the routed top (SS, miss) | first `make signoff`, tree step and flat timing |
+| spread between partition clock pins | 20 ps | 1.8 ps (SS, est.) | `make cts-mcr_top`, earlier build |
+| top scan chains | 8, through partition k | 8 chains of 4,745 flops (4,744 in chain 4) pass the shift simulation on the final netlist; the `clk_half` divider is on no chain | first `make signoff`, `make scan-test-mcr_top` |
+| crossbar share of horizontal tracks (R7) | about 60% planned | 1,368 to 1,575 signals at three cuts; at most 50% of the free M2, M4 and M6 tracks | `make report-mcr_top`, earlier build |
+| insertion delay, partition alone | 600 ps core, 700 ps divided | 236 ps and 250 ps mean (SS) | first `make signoff`, partition clock report |
+| insertion delay of `clk_mac`, flat | 700 ps | 825 to 949 ps (SS, miss) | first `make signoff`, flat timing |
+| skew in a domain | 100 ps | partition: core 17 ps, `clk_mac` 12 ps (SS), sign-off's figure 214 ps with the divider (miss); flat `clk_core` 861 ps (SS, miss) | first `make signoff`, clock report and flat timing |
+| skew between `clk_core` and a divided clock at crossings | 50 ps | `clk_mac` 27.1 ps (SS) in each partition; `clk_half` 138.8 ps (SS) and 168.7 ps (FF) at the top (miss) | first `make signoff`, flat timing |
+| port registers from the mean arrival | 40 ps (R12) | 9.2 ps (SS), 5.1 ps (FF) | first `make signoff`, partition clock report |
+| SLVT share | 35% | 0% partition, 0.3% top (106 cells), 0.1% of the whole design | first `make signoff`, own layout check |
 | line and branch coverage | 90% | passes at both levels, in CI | `signoff run --only coverage` |
-| mutants killed | signoff's bar | 28 of 30 top, 29 of 30 partition | `signoff run --only mutants` |
-
-The partition figures come from one build of `make final-mcr_port` with the hold ECO and
-one run of `signoff run signoff/mcr_port.toml --record` on it (runs/signoff.csv holds the
-row), which ends SIGNOFF OPEN with power and ir open. The top's figures come from `make
-route-mcr_top` on the routed partition's views of the previous pass, before its hold ECO.
-Each decision is recorded under `runs/`.
+| mutants killed | signoff's bar | passes at both levels; survivors are listed in each run | first `make signoff` |
 
 ## Layout of the repository
 
@@ -85,6 +85,7 @@ command, which is the project's sign-off and is required. `make model` needs Deb
 | `make final-mcr_port scan-test-mcr_port` | the partition to GDS, netlist, SPEF, LEF and Liberty, and the scan shift simulation |
 | `make cts-mcr_top route-mcr_top final-mcr_top` | the top's chains, trees, hold repair, routing and GDS, on the routed partition's views |
 | `make -j2 signoff` | both levels to GDS, `signoff run` on each, and the own scripts with their failing cases |
+| `make final-picture-mcr_port final-picture-mcr_top` | the routed layout pictures in `runs/`, drawn from each GDS |
 | `make signoff-own`, `make checks-broken` | the own sign-off scripts, and each of them failing on its case |
 | `make model`, `make model-broken` | the Murphi models, and each broken rule caught |
 
@@ -104,28 +105,29 @@ Closed:
   with both rate figures at 100. Mutants and coverage pass at both levels.
 * Constraints for `func` and `shift` at both levels. `signoff run --early` reaches
   SIGNOFF PARTIAL at both levels.
-* The partition to GDS and hand-off views, with hold repaired on the routed database; its
-  sign-off passes every check but power and ir, gatesim, rtl, equivalence, DRC and LVS
-  among them.
-* The top's eight scan chains, its clock trunk and trees, hold repair and a global route
-  with no overflow. The scan shift simulation passes every chain of the top's clock-tree
-  database.
+* The partition to GDS and hand-off views, with hold repaired on the routed database. It
+  ends SIGNOFF PASS in the first whole `make signoff` run.
+* One whole `make signoff` run, from an empty build folder to GDS and a sign-off verdict
+  at both levels, with the own scripts. The four-state run, the layout targets and the
+  scan shift simulation of every chain at both levels pass.
 
 Open:
 
-* The top's detailed route stops with 14 DRT-0255 in the bank-pair gaps of columns 3 and
-  4 and at the clock root, so the top has no GDS, views or sign-off run, and flat timing
-  has not been run on final views.
-* After global route the top's slow corner reads -718.8 ps, from long nets between the
-  partitions and the engine and from trunk wires far over their estimate, with no repair
-  at that stage yet.
-* At the top the partitions' MAC inputs read -50.2 ps of hold at FF, because the
-  partition's model takes `clk_mac` as ideal from `mac_clk`.
-* The partition's power and ir checks fail: the top feeds the partitions' `scan_clk` from
-  the core root, so the workload toggles that pin at the core period, while the
-  partition's func constraints hold it low. A gate on that pin, open only in test mode,
-  is the planned fix.
-* `make signoff` has not completed one whole run.
+* The top's detailed route stops after two iterations with 70,030 markers. Global routing
+  at the platform's 25% layer adjustment does not converge, because placement packs the
+  top's cells into the column-register band and the central bank gaps. DRC, LVS, routing
+  and IR drop fail on that route.
+* The top's setup misses by 1,382.8 ps and hold by up to 521.0 ps. Nothing is repaired
+  after global routing, and the top has no ECO on its routed database yet. The trunk's
+  routed wires put `clk_core` at 937 ps flat, over the 600 ps limit.
+* `test_mode` reaches the banks and the scan clock gates through one buffer, with a slew
+  of 4.5 ns, and 4,200 MAC ports reach the partitions with no buffer between.
+* The top's final netlist fails one of 24 gate-level runs (`reset_sweep`, seed 3) on a
+  lookup assertion of `u_port7`. It is not yet diagnosed.
+* At the top the partitions' MAC inputs read hold misses, because the partition's model
+  takes `clk_mac` as ideal from `mac_clk`.
+* signoff's levels check reads the partition's GDS as not judged by a run of its own,
+  although the partition passed in the same build.
 * The top's logic is 30,506 cells against about 19,000 in the requirements.
 * The locked `cells` settings (40,000 and 38,000) are about twice the requirements'
   figures, so the size check is looser than the requirements.
