@@ -3,9 +3,13 @@ First whole sign-off run
 
 Both levels were rebuilt from synthesis in an empty build folder by ``make -j2
 RECORD=--record signoff`` (8 threads a stage), which ran ``signoff run`` on each level and
-then the project's own scripts. The run was started once, stopped in the top's detailed
-route and started again with the iteration limit described below, so the second
-invocation reused every finished stage and reran the top's route and everything after it.
+then the project's own scripts. The run took three invocations of make on the same
+folder. The first was stopped in the top's detailed route. The second reused every
+finished stage, reran the top's route with the iteration limit described below, and
+went on to GDS, both sign-off runs and the scripts. The third followed the fixes to the
+pending list, the structure allowance and flat timing described below. Every stage was
+then current, so it ran only the two sign-off runs and the scripts, which gave the same
+figures.
 
 Stage times
 -----------
@@ -100,13 +104,13 @@ reworded after the run, so the next build reruns the route stage.
 Top: sign-off
 -------------
 
-``signoff run signoff/mcr_top.toml --record`` ended SIGNOFF FAIL, with 10 checks passed.
-Eleven checks failed only because their pending rows no longer had a miss under them
-(equiv, rtl, crossings, placement, macros, grid, antenna, power, corners, parasitics and
-record), and those rows are removed. Structure failed on 19 unread inputs,
-``axi_wdata[31:13]``, which the register map ignores on write. They are now listed under
-``[[allow]]`` with that reason, and ``signoff run --only structure`` on the same build
-passes with them. The rest are open:
+In the second invocation, ``signoff run signoff/mcr_top.toml --record`` ended SIGNOFF
+FAIL, with 10 checks passed. Eleven checks failed only because their pending rows no
+longer had a miss under them (equiv, rtl, crossings, placement, macros, grid, antenna,
+power, corners, parasitics and record), and those rows were removed. Structure failed on
+19 unread inputs, ``axi_wdata[31:13]``, which the register map ignores on write. They are
+now listed under ``[[allow]]`` with that reason. In the third invocation the top ended
+SIGNOFF OPEN with 20 checks passed, and these are open:
 
 .. list-table::
    :header-rows: 1
@@ -140,7 +144,7 @@ passes with them. The rest are open:
      - not yet diagnosed, see below
    * - levels
      - the partition's GDS reads as not judged by a run of its own
-     - not yet understood
+     - the build folder was named by an absolute path
 
 The final netlist fails ``test=reset_sweep`` with seed 3 from the random starts, after
 the runs that assert both resets::
@@ -152,6 +156,14 @@ the runs that assert both resets::
 The assertion says that a lookup response reaches the port only in its response phase.
 The synthesized netlist and the RTL pass the same run, and equivalence passes with
 ``scan_en`` at 0, so the difference comes from a later step. It is not yet diagnosed.
+
+The levels check failed although the partition had passed in the same build folder. The
+folder was given to make, and so to signoff, as an absolute path outside the project, and
+the partition's ``report.json`` then lists no layout file among its inputs. Run again
+with the same folder named inside the project (``-D build=build/s5`` through the
+``build`` link), the partition passes 27 checks, its record among them, and ``signoff run
+--only levels`` on the top passes. ``make signoff`` names ``build`` by default, and the
+pending row for levels is removed.
 
 The worst slew is on ``test_mode``, which one BUFx4 carries to the test mux of every bank
 and to the eight scan clock gates. Case analysis holds it constant, so ``repair_design``
@@ -171,24 +183,24 @@ Own scripts
      - pass: SLVT 0.3% of the top's cells and 0% of the partition's, partition utilization
        58.00% at the start of placement, widest channel 11.99 um, outline 581.58 x 152.55 um
    * - flat timing
-     - could not start in the run, then fails with 20 misses (below)
+     - fails with 20 misses (below)
    * - scan shift, partition
      - pass, 4,134 flops in one chain; fails on the skipped-flop case
    * - scan shift, top
-     - pass, 8 chains of 4,745 flops (4,744 in chain 4), the ``clk_half`` divider on no chain; fails on the skipped-top-flop case
+     - pass, 8 chains of 4,745 flops (4,744 in chain 4), the ``clk_half`` divider on no
+       chain; fails on the skipped-top-flop case
    * - bad cases of the four-state run, layout targets and flat timing
      - each fails with its expected line
 
-Flat timing could not start in the run, because it looked for the extracted parasitics
-under the corner names ``slow`` and ``fast``, and signoff writes ``SS.spef`` and
-``FF.spef``::
+Flat timing could not start in the second invocation, because it looked for the
+extracted parasitics under the corner names ``slow`` and ``fast``, and signoff writes
+``SS.spef`` and ``FF.spef``::
 
     FAIL: missing top SPEF '.../signoff/mcr_top/parasitics/slow.spef': extract the routed
     top, or time on placement with --estimate
 
-The script now takes ``{CORNER}`` for the kit's corner name, and ``make own-flat-timing``
-was run again on the same build after the sign-off run. It reads both netlists with
-signoff's SPEF for each level and fails with 20 misses:
+The script now takes ``{CORNER}`` for the kit's corner name. In the third invocation it
+reads both netlists with signoff's SPEF for each level and fails with 20 misses:
 
 .. list-table::
    :header-rows: 1
@@ -241,7 +253,5 @@ What is open
 * The gate-level failure of ``reset_sweep`` on the top's final netlist.
 * Hold at the partitions' MAC inputs, which the partition's model takes from an ideal
   ``clk_mac``.
-* signoff's levels check, which reads the partition's GDS as not judged by a run of its
-  own.
 
 .. image:: mcr_top-final.png

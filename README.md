@@ -14,14 +14,16 @@ register block.
 
 The design is **not signed off**. In the first whole `make signoff` run, the partition
 ends SIGNOFF PASS. The top was taken to GDS with a detailed route that stops after two
-iterations with 70,030 markers, and its sign-off run ends SIGNOFF FAIL. What is open is
-listed at the end and in `signoff/pending`.
+iterations with 70,030 markers. Its sign-off ends SIGNOFF OPEN in the last invocation of
+that run, with 20 checks passed and every other miss listed in `signoff/pending`, except
+levels, which passes only when the build folder lies inside the project (see Commands).
+What is open is listed at the end.
 
 ## Targets and results
 
 Figures marked (est.) rest on the typical-only SRAM models or on placement parasitics.
-"First `make signoff`" is the first whole run, recorded in
-`runs/2026-12-25-first-pass.rst`, with flat timing run again after it.
+"First `make signoff`" is the first whole run, made by three invocations of make on one
+build folder and recorded in `runs/2026-12-25-first-pass.rst`.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -35,7 +37,7 @@ Figures marked (est.) rest on the typical-only SRAM models or on placement paras
 | setup WNS, placed, slow corner | -47 ps (5% of 941) | partition +53.8 ps, top -27.8 ps (TNS -142.2 ps, est.) | `make report-<level>`, earlier build |
 | partition sign-off | SIGNOFF PASS | PASS, 26 checks: setup +34.6 ps (SS), hold +8.9 ps (FF), DRC and LVS clean | first `make signoff` |
 | partition power and IR drop | 1.0% drop | 11.07 mW, 0.14% | first `make signoff` |
-| top sign-off | SIGNOFF PASS | FAIL: 10 checks pass, the rest listed in `signoff/pending` (miss) | first `make signoff` |
+| top sign-off | SIGNOFF PASS | OPEN: 20 checks pass, the rest listed in `signoff/pending`, levels aside (miss) | first `make signoff` |
 | top setup and hold, routed | 0 | setup -1,382.8 ps (SS), hold -250.8 ps func and -521.0 ps shift (SS) (miss) | first `make signoff` |
 | top global route | no overflow | none at a layer adjustment of zero; at the platform's 25% not ended after two hours | first `make signoff`; trial |
 | top setup WNS after global route | 0 | -1,351.7 ps, TNS -125,078 ps (miss, no repair at that stage) | first `make signoff`, route stage |
@@ -90,7 +92,10 @@ command, which is the project's sign-off and is required. `make model` needs Deb
 | `make model`, `make model-broken` | the Murphi models, and each broken rule caught |
 
 Stages record a hash of their inputs in `build/<level>/<stage>.done`, so make reruns from
-the first stage whose scripts, settings, constraints or RTL changed.
+the first stage whose scripts, settings, constraints or RTL changed. Give `BUILD` a path
+inside the project (the default `build` may be a link): with a folder named by an absolute
+path, the partition's sign-off report lists no layout file, and the top's levels check
+then fails.
 
 ## Open items
 
@@ -126,8 +131,6 @@ Open:
   lookup assertion of `u_port7`. It is not yet diagnosed.
 * At the top the partitions' MAC inputs read hold misses, because the partition's model
   takes `clk_mac` as ideal from `mac_clk`.
-* signoff's levels check reads the partition's GDS as not judged by a run of its own,
-  although the partition passed in the same build.
 * The top's logic is 30,506 cells against about 19,000 in the requirements.
 * The locked `cells` settings (40,000 and 38,000) are about twice the requirements'
   figures, so the size check is looser than the requirements.
