@@ -35,6 +35,9 @@ own_layout_targets = TOP_DB=$(OWN_TOP_DB) PORT_DB=$(OWN_PORT_DB) PORT_START_DB=$
 # the top's logic against the specification's planned 31,000 cells, within 10%
 OWN_TOP_REPORT ?= $(BUILD)/signoff/mcr_top/report.json
 own_size = tclsh checks/size.tcl $(OWN_TOP_REPORT) 31000 0.10
+# the MAC ports' buffers inside the partitions, which sign-off reads as a black box at the top
+own_port_buffers = TOP_NETLIST=$(OWN_TOP_NETLIST) PORT_NETLIST=$(OWN_PORT_NETLIST) \
+  sta -no_init -threads 1 -exit checks/port_buffers.tcl
 own_flat_timing = tclsh checks/flat_timing.tcl $(own_flat_inputs) --threads $(OWN_THREADS) \
   --out $(OWN_BUILD)/flat_timing
 
@@ -44,7 +47,8 @@ own_run = $(2) > $(OWN_BUILD)/$(1).log 2>&1; status=$$?; cat $(OWN_BUILD)/$(1).l
     echo "FAIL: $(1) stopped, see $(OWN_BUILD)/$(1).log"; fi; \
   [ $$status -eq 0 ]
 
-.PHONY: signoff-own own-four-state own-four-state-netlist own-layout-targets own-flat-timing checks-broken
+.PHONY: signoff-own own-four-state own-four-state-netlist own-layout-targets own-size own-port-buffers \
+  own-flat-timing checks-broken
 
 signoff-own:
 	@mkdir -p $(OWN_BUILD)
@@ -53,11 +57,12 @@ signoff-own:
 	$(call own_run,four_state_netlist,$(own_four_state_netlist)) || failed="$$failed four_state_netlist"; \
 	$(call own_run,layout_targets,$(own_layout_targets)) || failed="$$failed layout_targets"; \
 	$(call own_run,size,$(own_size)) || failed="$$failed size"; \
+	$(call own_run,port_buffers,$(own_port_buffers)) || failed="$$failed port_buffers"; \
 	$(call own_run,flat_timing,$(own_flat_timing)) || failed="$$failed flat_timing"; \
 	if [ -n "$$failed" ]; then echo "signoff-own: FAIL in$$failed"; exit 1; fi; \
 	echo "signoff-own: PASS"
 
-own-four-state own-four-state-netlist own-layout-targets own-size own-flat-timing: own-%:
+own-four-state own-four-state-netlist own-layout-targets own-size own-port-buffers own-flat-timing: own-%:
 	@mkdir -p $(OWN_BUILD)
 	@$(call own_run,$(subst -,_,$*),$(own_$(subst -,_,$*)))
 
@@ -77,6 +82,9 @@ checks-broken:
 	$(call own_broken,size,$(OWN_BUILD)/broken/size.log,\
 	  tclsh checks/size.tcl tests/cases/size_report_large.json 31000 0.10,\
 	  ^FAIL: size: 40211 logic cells)
+	$(call own_broken,port_buffers,$(OWN_BUILD)/broken/port_buffers.log,\
+	  CASE=tests/cases/port_buffers_inverter.tcl $(own_port_buffers),\
+	  ^miss: p3_rx_data.7. meets u_port3/[^ ]* (INVx2_ASAP7_75t_R))
 	$(call own_broken,four_state,$(OWN_BUILD)/broken/four_state.log,\
 	  tclsh checks/four_state.tcl --case tests/cases/four_state_reset_stuck.sv --out $(OWN_BUILD)/broken/four_state,\
 	  ^FAIL: irq unknown from cycle)

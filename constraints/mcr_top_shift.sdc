@@ -46,12 +46,27 @@ set tester_input_min 0
 set tester_output_max 2000
 set tester_output_min 0
 set shift [at_mean_arrival scan_clk]
-set tester_inputs [all_inputs -no_clocks]
-set tester_outputs [get_ports -quiet [lsearch -all -inline -not -glob [lmap port [all_outputs] {get_name $port}] p*_mac_clk]]
+set tester_inputs [get_ports [lsearch -all -inline -not -regexp \
+  [lmap port [all_inputs -no_clocks] {get_name $port}] {^p\d+_(rx|tx)_}]]
+set tester_outputs [get_ports [lsearch -all -inline -not -regexp \
+  [lmap port [all_outputs] {get_name $port}] {^p\d+_(mac_clk|rx_|tx_)}]]
 set_input_delay {*}$shift -max $tester_input_max $tester_inputs
 set_input_delay {*}$shift -min $tester_input_min $tester_inputs
 set_output_delay {*}$shift -max $tester_output_max $tester_outputs
 set_output_delay {*}$shift -min $tester_output_min $tester_outputs
+
+# The MAC row shifts on the scan clock that each partition forwards, as it runs on clk_mac in
+# the functional mode, so the MAC ports keep the tester's budgets against the forwarded clock at
+# the pin (the requirements' MAC interface counts from that pin).
+for {set port 0} {$port < 8} {incr port} {
+  set mac_inputs [get_ports "p${port}_rx_data* p${port}_rx_valid p${port}_rx_sof p${port}_rx_eof p${port}_tx_credit*"]
+  set mac_outputs [get_ports "p${port}_rx_credit* p${port}_rx_ready p${port}_tx_data* p${port}_tx_valid
+    p${port}_tx_sof p${port}_tx_eof p${port}_tx_ready"]
+  set_input_delay -clock scan_clk_mac_$port -max $tester_input_max $mac_inputs
+  set_input_delay -clock scan_clk_mac_$port -min $tester_input_min $mac_inputs
+  set_output_delay -clock scan_clk_mac_$port -max $tester_output_max $mac_outputs
+  set_output_delay -clock scan_clk_mac_$port -min $tester_output_min $mac_outputs
+}
 
 # The forwarded clocks are bounded to one scan_clk edge at the pin, as clk_core bounds them in
 # the functional mode.

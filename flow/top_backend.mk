@@ -29,11 +29,23 @@ $(top)/route.done: $(top)/global.done FORCE
 	$(call stage,mcr_top,route,$< flow/mcr_top/route.tcl $(top_inputs),$(top)/route.odb,\
 	  $(call openroad,mcr_top,mcr_top/route.tcl,$(top)/global.odb,$(top)/route.odb))
 
+# ECO on the routed database with its extracted parasitics: port-register skew, slew, setup and
+# hold at the slow corner in func, then hold at the fast corner in func and in shift, each in a
+# session of its own.
+$(top)/eco.done: $(top)/route.done FORCE
+	$(call stage,mcr_top,eco,$< flow/mcr_top/eco.tcl $(top_inputs) constraints/mcr_top_shift.sdc,$(top)/eco.odb,\
+	  MODE=func CORNER=slow REPAIRS="port_skew design setup hold" SPEF=$(top)/route.odb.spef \
+	    $(call openroad,mcr_top,mcr_top/eco.tcl,$(top)/route.odb,$(top)/eco_func_slow.odb) && \
+	  MODE=func CORNER=fast REPAIRS="hold" SPEF=$(top)/eco_func_slow.odb.spef \
+	    $(call openroad,mcr_top,mcr_top/eco.tcl,$(top)/eco_func_slow.odb,$(top)/eco_func_fast.odb) && \
+	  MODE=shift CORNER=fast REPAIRS="hold" SPEF=$(top)/eco_func_fast.odb.spef \
+	    $(call openroad,mcr_top,mcr_top/eco.tcl,$(top)/eco_func_fast.odb,$(top)/eco.odb))
+
 # Final database, netlist, DEF, abstract and parasitics, and the GDS with the partition's GDS
 # merged in. The SRAMs have no layout in the kit and stay empty cells.
-$(top)/final.done: $(top)/route.done FORCE
+$(top)/final.done: $(top)/eco.done FORCE
 	$(call stage,mcr_top,final,$< flow/final.tcl $(top_inputs) $(port)/final.gds,$(top)/final.gds,\
-	  $(call openroad,mcr_top,final.tcl,$(top)/route.odb,$(top)/final.odb) && \
+	  $(call openroad,mcr_top,final.tcl,$(top)/eco.odb,$(top)/final.odb) && \
 	  python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
 	    --output $(top)/final.lyt --lef-files $(kit_lefs) \
 	    $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef \
@@ -43,9 +55,10 @@ $(top)/final.done: $(top)/route.done FORCE
 	    -r $(FLOW_HOME)/util/def2stream.py && \
 	  mv $(top)/final.tmp.gds $(top)/final.gds)
 
-.PHONY: stitch-mcr_top cts-mcr_top global-mcr_top route-mcr_top final-mcr_top
+.PHONY: stitch-mcr_top cts-mcr_top global-mcr_top route-mcr_top eco-mcr_top final-mcr_top
 stitch-mcr_top: $(top)/stitch.done ;
 cts-mcr_top: $(top)/cts.done ;
 global-mcr_top: $(top)/global.done ;
 route-mcr_top: $(top)/route.done ;
+eco-mcr_top: $(top)/eco.done ;
 final-mcr_top: $(top)/final.done ;

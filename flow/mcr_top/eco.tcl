@@ -1,0 +1,282 @@
+# ECO on the routed top, one mode and one corner a session, on the parasitics extracted from
+# its input. REPAIRS lists what the session does, in this order:
+#   port_skew  each clk_core port register moved to the leaf whose arrival is nearest the mean
+#   design     slew and capacitance
+#   setup      setup
+#   hold       hold
+# Only the new and resized cells are legalized, every other cell stays where it is, and only
+# the nets that touch a new, resized or reconnected pin are routed again; every other wire,
+# the clock tree's included, is kept.
+set stage_corners [list $::env(CORNER)]
+set ::env(SDC) constraints/mcr_top_$::env(MODE).sdc
+set ::clock_tree_built 1
+source flow/open.tcl
+set block [ord::get_db_block]
+set_dont_use $dont_use_cells
+set reports [file rootname $::env(OUTPUT)]
+set repairs $::env(REPAIRS)
+foreach repair $repairs {
+  if {$repair ni {port_skew design setup hold}} {
+    error "unknown repair $repair"
+  }
+}
+puts "eco: $::env(MODE) at the $::env(CORNER) corner: $repairs"
+
+proc report_state {when} {
+  puts "eco $when:"
+  report_worst_slack -max
+  report_tns -max
+  report_worst_slack -min
+  report_tns -min
+  report_check_types -max_slew -max_capacitance -violators
+}
+
+read_spef $::env(SPEF)
+report_state before
+
+# cells and clock pins as they stand before the repair
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set touched_nets {}
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-M5 $route_adjustment
+set_global_routing_layer_adjustment M6-$max_routing_layer 0
+global_route -start_incremental
+remove_fillers
+
+# Arrival of the rising edge at a clock pin, midway between early and late, in ps
+proc arrival {pin} {
+  set times {}
+  foreach side {min max} {
+    set paths [[lindex [$pin vertices] 0] path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ \S+ \S+ clk_core \^ \(clock prop} [$path tag]]} {
+        lappend times [expr {[$path arrival] * 1e12}]
+      }
+    }
+    $paths finish
+  }
+  if {![llength $times]} {
+    return ""
+  }
+  return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
+}
+
+if {"port_skew" in $repairs} {
+  # Sign-off holds each register on a clk_core port path within 5% of the period of the
+  # clock's mean arrival. The registers are found from the ports.
+  sta::worst_slack_cmd max
+  set registers {}
+  foreach port [get_ports {rst_n half_sync scan_in*}] {
+    foreach end [find_timing_paths -from $port -group_path_count 1000 -endpoint_path_count 1] {
+      set inst [[sta::get_property $end endpoint] instance]
+      if {[llength [get_pins -quiet [get_full_name $inst]/CLK]]} {
+        dict set registers [get_full_name $inst] 1
+      }
+    }
+  }
+  foreach port [get_ports {irq scan_out*}] {
+    foreach end [find_timing_paths -to $port -group_path_count 1000 -endpoint_path_count 1] {
+      set inst [[sta::get_property $end startpoint] instance]
+      if {$inst ne "NULL" && [llength [get_pins -quiet [get_full_name $inst]/CLK]]} {
+        dict set registers [get_full_name $inst] 1
+      }
+    }
+  }
+  set times {}
+  foreach name [dict keys $registers] {
+    set time [arrival [get_pins $name/CLK]]
+    if {$time ne ""} {
+      dict set times $name $time
+    }
+  }
+  if {[dict size $times] < 1} {
+    error "port_skew: [dict size $times] clk_core port registers found"
+  }
+  # Sign-off takes each port register against the mean arrival of all the clock's registers,
+  # the one that the port budgets count from, which the sign-off helper that the SDC sources
+  # gives in the SDC's unit.
+  set mean [mean_clock_arrival clk_core]
+  # the leaves of the register tree, each with its arrival and location
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_leaf_* [$inst getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    set sink ""
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "CLK"} {
+        set sink $iterm
+        break
+      }
+    }
+    if {$sink eq ""} continue
+    set time [arrival [get_pins [[$sink getInst] getName]/CLK]]
+    if {$time ne ""} {
+      lappend leaves [list $net $time [$inst getLocation]]
+    }
+  }
+  set limit [expr {0.05 * [get_property [get_clocks clk_core] period] / 2}]
+  dict for {name time} $times {
+    puts [format "port_skew: %s at %.1f ps, mean %.1f ps" $name $time $mean]
+    if {abs($time - $mean) <= $limit} continue
+    # the nearest leaf among those that arrive within 5 ps of the mean
+    set inst [$block findInst $name]
+    lassign [$inst getLocation] x y
+    set best ""
+    set best_distance inf
+    foreach leaf $leaves {
+      lassign $leaf net leaf_time location
+      if {abs($leaf_time - $mean) > 5} continue
+      set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
+      if {$distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      error "port_skew: no leaf arrives within 5 ps of the mean for $name"
+    }
+    set clock [$inst findITerm CLK]
+    dict set touched_nets [[$clock getNet] getName] 1
+    $clock disconnect
+    $clock connect $best
+    dict set touched_nets [$best getName] 1
+    puts [format "port_skew: %s moved to %s, %.1f um away" $name [$best getName] \
+      [ord::dbu_to_microns $best_distance]]
+  }
+}
+
+if {"design" in $repairs} {
+  # margins for the difference between this extraction and sign-off's
+  repair_design -max_wire_length $max_wire_length -slew_margin 10 -cap_margin 10
+}
+if {"setup" in $repairs} {
+  repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
+}
+if {"hold" in $repairs} {
+  repair_timing -hold -hold_margin 8 -setup_margin $setup_margin_ps
+}
+
+# New and resized cells. A cell swapped to another threshold voltage of the same size keeps
+# its footprint and pins, so it needs neither legalization nor new wires.
+proc footprint {master_name} {
+  regsub {_ASAP7_75t_(R|L|SL)$} $master_name {} base
+  return $base
+}
+set changed {}
+set swapped 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {![dict exists $masters $name]} {
+    lappend changed $inst
+  } elseif {[dict get $masters $name] ne $master} {
+    if {[footprint [dict get $masters $name]] eq [footprint $master]} {
+      incr swapped
+    } else {
+      lappend changed $inst
+    }
+  }
+}
+puts "eco: [llength $changed] new or resized cells, $swapped swapped to another threshold voltage"
+
+# Only the new and resized cells are legalized, with the site of padding on either side that
+# the top gives every cell. Every other cell is locked, so that the clock tree and its wires stay as they are.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $changed} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Wires of every net on a new or resized cell, and of the reconnected clock leaves, are
+# removed and routed again.
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched_nets [$net getName] 1
+    }
+  }
+}
+set rerouted 0
+foreach name [dict keys $touched_nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+puts "eco: $rerouted nets routed again"
+global_route -end_incremental -congestion_report_file $reports.congestion.rpt
+
+set fillers {}
+foreach vt {R L SL} {
+  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
+check_placement -verbose
+global_connect
+
+# A pin that the router cannot reach on a net whose wires were kept (DRT-1231) has its net's
+# wires removed as well, and the route is run again.
+for {set attempt 1} {1} {incr attempt} {
+  file delete $reports.drc.rpt
+  log_begin $reports.route_$attempt.log
+  set failed [catch {detailed_route -output_drc $reports.drc.rpt -verbose 1} message]
+  log_end
+  if {!$failed} break
+  set handle [open $reports.route_$attempt.log]
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $handle]]
+  close $handle
+  if {$attempt >= 3 || ![llength $pins]} {
+    error "detailed route stopped: $message"
+  }
+  foreach {line pin_name} $pins {
+    set iterm [$block findITerm $pin_name]
+    if {$iterm eq "NULL"} {
+      set iterm [$block findITerm [string map {\\ {}} $pin_name]]
+    }
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "detailed route stopped at $pin_name, which the database does not hold"
+    }
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "eco: $pin_name had no access point, net [$net getName] routed again"
+  }
+}
+set markers 0
+if {[file exists $reports.drc.rpt]} {
+  set handle [open $reports.drc.rpt]
+  set markers [regexp -all -line {^violation type} [read $handle]]
+  close $handle
+}
+puts "detailed route: $markers violations"
+set antenna_nets [check_antennas -report_file $reports.antenna.rpt]
+puts "antenna: $antenna_nets nets in violation"
+
+global_connect
+write_db $::env(OUTPUT)
+if {$markers || $antenna_nets} {
+  error "the ECO left $markers routing violations and $antenna_nets antenna violations"
+}
+
+# Parasitics of the new database for the next session, extracted after it is written,
+# because extraction drops the router's patches.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $reports.spef
+read_spef $reports.spef
+report_state after
