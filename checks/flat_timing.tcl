@@ -221,6 +221,8 @@ foreach {mode corner result} $sessions {
       if {$skew > $skew_limit} {
         miss [format "%s: %s skew %.1f ps, limit %d ps" $where $clock $skew $skew_limit]
       }
+    } elseif {[regexp {^divider (\S+) on (\S+) at (\S+) ps, left out of the domain skew$} $line -> inst clock time]} {
+      puts [format "%s: divider %s on %s at %.1f ps, left out of the domain skew" $where $inst $clock $time]
     } elseif {[regexp {^crossing (\S+) (\S+) pairs (\d+) skew (\S+) between (.*)$} $line -> level clock count skew \
         pair]} {
       dict set seen crossing 1

@@ -156,9 +156,56 @@ foreach pin [all_registers -clock_pins] {
 }
 result "unclocked $unclocked"
 
-# insertion delay and skew in each domain
+# Insertion delay and skew in each domain. The specification takes a domain's skew over the
+# registers that exchange data in it, and names the divider registers as the one exception: a
+# register whose output is a clock source runs ahead of the tree and is left out, and named.
+# The registers that feed a pin through combinational cells, up to a depth
+proc register_drivers {pin depth} {
+  set found {}
+  if {$depth <= 0} {
+    return $found
+  }
+  set inst [$pin instance]
+  set pins [$inst pin_iterator]
+  while {[$pins has_next]} {
+    set input [$pins next]
+    if {[sta::pin_direction $input] ne "input"} continue
+    set net [get_nets -quiet -of_objects $input]
+    if {![llength $net]} continue
+    set connected [$net connected_pin_iterator]
+    while {[$connected has_next]} {
+      set driver [$connected next]
+      if {[$driver is_top_level_port] || [$driver is_hierarchical]} continue
+      if {[sta::pin_direction $driver] ne "output"} continue
+      set name [get_full_name [$driver instance]]
+      if {[sta::find_pin $name/CLK] ne "NULL"} {
+        lappend found $name
+      } else {
+        lappend found {*}[register_drivers $driver [expr {$depth - 1}]]
+      }
+    }
+    $connected finish
+  }
+  $pins finish
+  return $found
+}
+# the divider registers: those that feed a generated clock's source through its mux
+set dividers {}
+foreach clock [all_clocks] {
+  if {![$clock is_generated]} continue
+  foreach source [get_property $clock sources] {
+    if {[$source is_hierarchical] || [$source is_top_level_port]} continue
+    foreach name [register_drivers $source 16] {
+      dict set dividers $name 1
+    }
+  }
+}
 set sinks {}
 dict for {inst clock} $clock_of {
+  if {[dict exists $dividers $inst]} {
+    result "divider $inst on $clock at [ps [dict get $latency $inst]] ps, left out of the domain skew"
+    continue
+  }
   dict lappend sinks $clock [dict get $latency $inst]
 }
 foreach clock [lsort [dict keys $sinks]] {

@@ -282,8 +282,13 @@ outputs see 4 fF on the MAC ports and 10 fF on the others.
      -
      - 470 / 0
    * - ``shift``
-     - every input and output except the clocks and ``pN_mac_clk``
+     - every input and output except the clocks, ``pN_mac_clk`` and the MAC ports
      - ``scan_clk``
+     - 2,000 / 0
+     - 2,000 / 0
+   * - ``shift``
+     - ``pN_rx_*``, ``pN_tx_*``
+     - the forwarded scan clock at ``pN_mac_clk``
      - 2,000 / 0
      - 2,000 / 0
    * - ``shift``
@@ -293,7 +298,10 @@ outputs see 4 fF on the MAC ports and 10 fF on the others.
      - 0
 
 ``test_mode`` and ``scan_en`` are static, 0 in ``func`` and 1 in ``shift``, and
-``scan_clk`` is held low in ``func``.
+``scan_clk`` is held low in ``func``. In ``shift`` each partition forwards ``scan_clk`` on
+``pN_mac_clk``, and the MAC row, which shifts on that clock as it runs on ``clk_mac`` in
+``func``, keeps the tester's budgets against it at the pin, as the requirements' MAC
+interface counts from that pin in both modes.
 
 Supplies and drop
 -----------------
@@ -456,9 +464,13 @@ every arc, so the models are written from a copy of the constraints without that
 
 The SRAMs have a typical view only and are timed with a 10% derate, so every arc whose
 path passes through a bank or a group-table macro is an estimate. The top's MAC arcs are
-those of the partition's model, in which ``clk_mac`` is ideal from ``mac_clk``. The
-partition has functional models only, and the top's shift models time the partitions with
-them.
+those of the partition's model. Its arcs on ``mac_clk`` are taken from the partition's own
+paths with ``clk_mac`` propagated from its mux to the MAC-side registers and moved by the
+``mac_clk`` pin's latency behind that mux, so that they count from the pin; a delay arc is
+the late one, so the top's output hold at the MAC pins reads about 20 ps better than flat
+timing at the fast corner, and the partition's own constraints hold those outputs to the
+same budget at its pins. The partition has functional models only, and the top's shift
+models time the partitions with them.
 
 ``make handoff`` ends with ``make handoff-check``, which reads the views back as an
 integrator would. In OpenROAD it reads the kit's LEF and the abstracts and, for each

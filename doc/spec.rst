@@ -1212,6 +1212,18 @@ With the 28 ps setup uncertainty of ``clk_core`` (3% of the period), this leaves
 partition about 230 ps from its output registers to its pins and about 660 ps from its
 pins to its input registers.
 
+The top times each partition by its Liberty model. The arcs on ``clk_core`` are those of
+``write_timing_model``. The arcs of the MAC side count from the ``mac_clk`` pin, where the
+top's ``clk_mac_N`` and its MAC budgets start, and are taken from the partition's own
+paths: ``clk_mac`` is propagated from its mux to the MAC-side registers, each MAC input
+gets an input delay of 0 on it, and every constraint and delay is then moved by the
+``mac_clk`` pin's latency behind the mux (134.0 ps at SS and 77.4 ps at FF in the
+partition of the second floorplan). The MAC-side registers are clocked ahead of the pin,
+which is what leaves the MAC inputs their hold margin. In ``shift`` the top's MAC ports
+keep the tester's 2,000 / 0 ps against the scan clock that each partition forwards on
+``mac_clk``, as the MAC row shifts on that clock; the partition's own shift constraints
+keep them on ``scan_clk`` with every other port.
+
 Scan
 ----
 

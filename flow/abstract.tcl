@@ -120,6 +120,10 @@ foreach side {min max} {
   lappend pin_times $time
 }
 set mac_pin_latency [expr {([lindex $pin_times 0] + [lindex $pin_times 1]) / 2}]
+# Before the tree the registers' clock is ideal, and so is the pin's.
+if {!$tree_built} {
+  set mac_pin_latency 0.0
+}
 puts [format "mac_clk pin latency behind the clk_mac mux: %.1f ps" $mac_pin_latency]
 
 set handle [open $output]

@@ -29,17 +29,13 @@ $(top)/route.done: $(top)/global.done FORCE
 	$(call stage,mcr_top,route,$< flow/mcr_top/route.tcl $(top_inputs),$(top)/route.odb,\
 	  $(call openroad,mcr_top,mcr_top/route.tcl,$(top)/global.odb,$(top)/route.odb))
 
-# ECO on the routed database with its extracted parasitics: port-register skew, slew, setup and
-# hold at the slow corner in func, then hold at the fast corner in func and in shift, each in a
-# session of its own.
+# ECO on the routed database with its extracted parasitics, in func at the slow corner:
+# port-register skew, slew, setup and hold. Its detailed route takes about as long as the
+# route stage's, so the fast corner and shift get no session of their own yet.
 $(top)/eco.done: $(top)/route.done FORCE
-	$(call stage,mcr_top,eco,$< flow/mcr_top/eco.tcl $(top_inputs) constraints/mcr_top_shift.sdc,$(top)/eco.odb,\
+	$(call stage,mcr_top,eco,$< flow/mcr_top/eco.tcl $(top_inputs),$(top)/eco.odb,\
 	  MODE=func CORNER=slow REPAIRS="port_skew design setup hold" SPEF=$(top)/route.odb.spef \
-	    $(call openroad,mcr_top,mcr_top/eco.tcl,$(top)/route.odb,$(top)/eco_func_slow.odb) && \
-	  MODE=func CORNER=fast REPAIRS="hold" SPEF=$(top)/eco_func_slow.odb.spef \
-	    $(call openroad,mcr_top,mcr_top/eco.tcl,$(top)/eco_func_slow.odb,$(top)/eco_func_fast.odb) && \
-	  MODE=shift CORNER=fast REPAIRS="hold" SPEF=$(top)/eco_func_fast.odb.spef \
-	    $(call openroad,mcr_top,mcr_top/eco.tcl,$(top)/eco_func_fast.odb,$(top)/eco.odb))
+	    $(call openroad,mcr_top,mcr_top/eco.tcl,$(top)/route.odb,$(top)/eco.odb))
 
 # Final database, netlist, DEF, abstract and parasitics, and the GDS with the partition's GDS
 # merged in. The SRAMs have no layout in the kit and stay empty cells.

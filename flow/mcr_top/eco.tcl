@@ -13,6 +13,9 @@ set ::clock_tree_built 1
 source flow/open.tcl
 set block [ord::get_db_block]
 set_dont_use $dont_use_cells
+# The scan flops keep their threshold voltage: in a trial, a flop swapped to LVT had no access
+# point at its scan input for the router (DRT-1231), which then routed every net again.
+set_dont_use {SDFHx1_ASAP7_75t_L SDFHx1_ASAP7_75t_SL}
 set reports [file rootname $::env(OUTPUT)]
 set repairs $::env(REPAIRS)
 foreach repair $repairs {
@@ -168,7 +171,7 @@ proc footprint {master_name} {
   return $base
 }
 set changed {}
-set swapped 0
+set swapped {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
@@ -176,13 +179,13 @@ foreach inst [$block getInsts] {
     lappend changed $inst
   } elseif {[dict get $masters $name] ne $master} {
     if {[footprint [dict get $masters $name]] eq [footprint $master]} {
-      incr swapped
+      lappend swapped $inst
     } else {
       lappend changed $inst
     }
   }
 }
-puts "eco: [llength $changed] new or resized cells, $swapped swapped to another threshold voltage"
+puts "eco: [llength $changed] new or resized cells, [llength $swapped] swapped to another threshold voltage"
 
 # Only the new and resized cells are legalized, with the site of padding on either side that
 # the top gives every cell. Every other cell is locked, so that the clock tree and its wires stay as they are.
@@ -199,9 +202,10 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Wires of every net on a new or resized cell, and of the reconnected clock leaves, are
-# removed and routed again.
-foreach inst $changed {
+# Wires of every net on a new, resized or swapped cell, and of the reconnected clock leaves,
+# are removed and routed again. A swapped cell stays in place, but with its nets' wires kept
+# the router stopped at one of its pins without an access point (DRT-1231).
+foreach inst [concat $changed $swapped] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -228,34 +232,26 @@ filler_placement $fillers
 check_placement -verbose
 global_connect
 
-# A pin that the router cannot reach on a net whose wires were kept (DRT-1231) has its net's
-# wires removed as well, and the route is run again.
-for {set attempt 1} {1} {incr attempt} {
-  file delete $reports.drc.rpt
-  log_begin $reports.route_$attempt.log
-  set failed [catch {detailed_route -output_drc $reports.drc.rpt -verbose 1} message]
-  log_end
-  if {!$failed} break
-  set handle [open $reports.route_$attempt.log]
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $handle]]
-  close $handle
-  if {$attempt >= 3 || ![llength $pins]} {
+# access points for the new, resized and swapped cells
+pin_access
+
+# Should the router still stop at a pin without an access point (DRT-1231) on a net whose
+# wires were kept, every signal net off the clock tree is routed again within its guides,
+# as the partition's ECO does.
+file delete $reports.drc.rpt
+if {[catch {detailed_route -output_drc $reports.drc.rpt -verbose 1} message]} {
+  if {![string match *DRT-1231* $message]} {
     error "detailed route stopped: $message"
   }
-  foreach {line pin_name} $pins {
-    set iterm [$block findITerm $pin_name]
-    if {$iterm eq "NULL"} {
-      set iterm [$block findITerm [string map {\\ {}} $pin_name]]
-    }
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      error "detailed route stopped at $pin_name, which the database does not hold"
-    }
-    set net [$iterm getNet]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    puts "eco: $pin_name had no access point, net [$net getName] routed again"
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
   }
+  puts "eco: the route stopped at a pin without access; $rerouted signal nets routed again"
+  file delete $reports.drc.rpt
+  detailed_route -output_drc $reports.drc.rpt -verbose 1
 }
 set markers 0
 if {[file exists $reports.drc.rpt]} {

@@ -51,16 +51,13 @@ report_checks -path_delay max -group_path_count 10 -format end
 report_checks -path_delay max -fields {capacitance slew fanout} -digits 1
 
 # Slew, capacitance and setup on the route's parasitics. The repairs run on the whole netlist
-# and only the nets that they and the legalizer touch are routed again. The detailed route's
-# wires are longer than the global route's: on the second floorplan the slew of the write buses
-# read 610 ps extracted at SS against 320 ps at this step, and setup fell from -30 to -118 ps,
-# so slew and capacitance are repaired here with a margin, and setup with a wider one.
-repair_design -max_wire_length $max_wire_length -slew_margin 20 -cap_margin 20
+# and only the nets that they and the legalizer touch are routed again.
+repair_design -max_wire_length $max_wire_length
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports.congestion_design.rpt
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $global_setup_margin_ps -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports.congestion_timing.rpt

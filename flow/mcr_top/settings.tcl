@@ -60,8 +60,6 @@ set place_overflow 0.1
 set place_options {-max_phi_coef 1.02 -min_phi_coef 0.98 -keep_resize_below_overflow 0}
 set slvt_share_limit 0.35
 set setup_margin_ps 10
-# at global route, for the difference to the detailed route's wires
-set global_setup_margin_ps 40
 
 # reports
 set cut_positions {0.25 0.5 0.58}
