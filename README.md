@@ -15,10 +15,12 @@ register block.
 The design is **not signed off**. In the second whole build (the second floorplan, build
 `build/s6`, recorded in `runs/2026-12-25-second-floorplan.rst`) the partition ends SIGNOFF
 PASS and the top is routed with no violation, clean in DRC and LVS, within its IR-drop
-share and 24 of 24 gate-level runs. The top's sign-off stays OPEN on slack, clocks and
-electrical, each listed in `signoff/pending`. That build was made by several invocations
-of make and `signoff run` on one build folder, not by one `make signoff` from a clean
-checkout. The requirements estimated the top at 19,000 cells; the specification plans
+share and 24 of 24 gate-level runs. With the partition's timing views corrected at the MAC
+side and the MAC ports' shift budgets taken at the pin (build `s6m`, commit eec6f6c,
+`runs/2026-12-25-mac-model-eco.rst`), the top's hold at SS passes in both modes; its
+sign-off stays OPEN on setup, fast-corner hold, port skew and slew, each listed in
+`signoff/pending`. These builds were made by several invocations of make and `signoff
+run`, not by one `make signoff` from a clean checkout. The requirements estimated the top at 19,000 cells; the specification plans
 31,000 logic cells from its unit table, and the top has 30,530.
 
 ## Targets and results
@@ -26,7 +28,9 @@ checkout. The requirements estimated the top at 19,000 cells; the specification 
 Figures marked (est.) rest on the typical-only SRAM models or on placement parasitics.
 "Second floorplan" is the build recorded in `runs/2026-12-25-second-floorplan.rst`, whose
 scripts and settings are those of commit 25293ec, with sign-off run on the pending list of
-the commit that records it. "First pass" is `runs/2026-12-25-first-pass.rst`.
+the commit that records it. "First pass" is `runs/2026-12-25-first-pass.rst`. "s6m" is the second floorplan's routed
+top with the partition views of commit fc6433c, finished and signed off by hand
+(`runs/2026-12-25-mac-model-eco.rst`).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -41,18 +45,19 @@ the commit that records it. "First pass" is `runs/2026-12-25-first-pass.rst`.
 | top rows before the tree, every region | 45% | 37.1% worst (gap of bank pair 4), centre space 31.4% | second floorplan, own layout check |
 | partition sign-off | SIGNOFF PASS | PASS, 27 checks: setup +18.6 ps (SS), hold +5.7 ps (FF, shift), DRC and LVS clean | second floorplan |
 | partition power and IR drop | 1.0% drop | 11.12 mW, 0.20% | second floorplan |
-| top sign-off | SIGNOFF PASS | OPEN on slack, clocks and electrical (miss) | second floorplan |
+| top sign-off | SIGNOFF PASS | OPEN on slack, clocks and electrical (miss) | second floorplan; s6m |
 | top global route | no overflow at the platform's adjustment, or one argued from pin access | none, 25% on M2 to M5 and 0 on M6 and M7, where no pin lies | second floorplan, global stage |
 | top setup, global route and routed | 0 | -228.2 ps before repair, -30.0 ps after; -118.2 ps routed (SS, miss) | second floorplan |
-| top hold, routed | 0 | -87.8 ps func, -283.1 ps shift at SS in sign-off, at MAC inputs timed through the partition's model (miss); flat: +14.3 ps func SS, -43.0 ps func FF, -43.0 ps shift FF (miss) | second floorplan, sign-off and flat timing |
+| top hold, routed | 0 | sign-off: passes at SS in both modes; -13.1 ps at TT and -43.0 ps at FF (55 endpoints, a group-table macro's address and a scan input; miss). Flat: +14.3 ps func SS, +5.1 ps shift SS, -43.0 ps func and shift FF (miss) | s6m, sign-off and flat timing (second floorplan: -87.8 ps func and -283.1 ps shift at SS at the MAC inputs) |
 | top detailed route, DRC, LVS | no violation | 0 violations after the router's 4 iterations and its later passes; DRC 0 markers; LVS clean | second floorplan |
 | top static IR drop | 2% | 1.31% | second floorplan |
-| slew | 320 ps | 878 pins over at SS, 610 ps worst on the write buses (miss) | second floorplan |
+| slew | 320 ps | 878 pins over at SS, 610 ps worst on the write buses (miss) | second floorplan, s6m |
+| a buffer at every port | sign-off's `port_buffers` | 4,200 MAC ports flagged at the top, which meet only their partition's pin; each meets a buffer inside the partition (own `port_buffers` check passes; 'tool:' row) | s6m |
 | `clk_core` insertion, flat | 600 ps | 631.9 ps (SS, miss) | second floorplan, flat timing |
 | insertion of the divided clocks, flat | 700 ps | `clk_mac` 619.7 to 636.5 ps, `clk_half` 582.6 ps (SS) | second floorplan, flat timing |
-| skew in a domain | 100 ps | flat `clk_core` 569.7 ps over every register, divider registers included (SS, miss; not measured without them); `clk_mac` 19.5 ps, `clk_half` 6.1 ps; partition alone 209 ps in sign-off with its divider | second floorplan, flat timing and partition sign-off |
+| skew in a domain | 100 ps | flat `clk_core` 112.4 ps at SS and 84.7 ps at FF without the nine divider registers, as the specification takes it (569.7 ps with them; miss at SS); `clk_mac` 19.5 ps, `clk_half` 6.1 ps; partition alone 209 ps in sign-off with its divider | s6m, flat timing; partition sign-off |
 | skew between `clk_core` and a divided clock at crossings | 50 ps | `clk_mac` 38.9 ps (SS) and 31.0 ps (FF) in each partition; `clk_half` 41.7 ps and 34.8 ps (flat timing's pairs: 39.8 ps and 34.8 ps) | second floorplan, `make crossing-skew` and flat timing |
-| port registers from the mean arrival | 47 ps in sign-off | partition 36.2 ps; top 74.5 ps at `u_reset` (SS, miss) | second floorplan |
+| port registers from the mean arrival | 47 ps in sign-off | partition 36.2 ps; top 74.5 ps at `u_reset` and the two `clk_half` phase registers (SS, miss) | second floorplan, s6m |
 | clock slew | 60 ps | partition 44.8 ps, top 44.0 ps (TT) | second floorplan |
 | top scan chains | 8, through partition k | 8 chains of 4,743 or 4,744 flops pass the shift simulation of the final netlist; 10 top flops (the `clk_half` divider and the partitions' reset registers) stay off the chains | second floorplan, `make scan-test-mcr_top` |
 | SLVT share | 35% | 0% partition, 1.5% top (606 cells), 0.3% of the whole design | second floorplan, own layout check |
@@ -133,22 +138,29 @@ Closed:
   34.8 ps), by the per-partition report of `make crossing-skew`.
 * Hand-off views (`make handoff`), the MAC pin order (`doc/mac_pins.rst`, compared in
   `make signoff`) and the integration notes (`doc/integration.rst`).
+* Hold at the partitions' MAC inputs at the top: the partition's model now takes its MAC
+  arcs from the partition's own paths, counted from the `mac_clk` pin, and the MAC ports
+  keep their shift budgets against the forwarded scan clock at the pin. Sign-off's 2,096
+  hold misses at SS in each mode are gone (s6m), and the model reads within 6 ps of flat
+  timing at the inputs that were checked.
 
 Open:
 
-* The top's setup misses by 118.2 ps at SS on the longest crossings of the strip. An ECO
-  trial that repaired slew and setup and then routed every signal net again read -221.8
-  ps and was not taken into the flow (run record), so the top has no ECO stage yet.
-* Hold at the top: sign-off reads -87.8 ps in `func` and -283.1 ps in `shift` at the
-  partitions' MAC inputs, because the partition's model takes `clk_mac` as ideal from
-  `mac_clk`; flat timing reads -43.0 ps at FF in both modes.
+* The top's setup misses by 118.2 ps at SS on the longest crossings of the strip, and
+  `scan_out[7]` by 68.6 ps. The top now has an ECO stage (`make eco-mcr_top`: port-register
+  skew, slew, setup and hold on the routed database at SS), but on the second floorplan its
+  detailed route stopped twice at a pin without access (DRT-1231) and then routed every net
+  again; it has not yet produced a signed-off database.
+* Hold at the top at TT and FF: 55 endpoints at FF, most of them a group-table macro whose
+  clock leaf is fed over a long wire, which the ECO's SS session does not reach.
 * Slew over 320 ps at 878 pins at SS on the write buses, whose repeaters were sized on
-  global-route parasitics; 4,200 MAC ports meet the partitions with no buffer between.
-* `clk_core` reads 631.9 ps of flat insertion (limit 600 ps), and the top's port register
-  that samples `rst_n` lies 74.5 ps from the port mean (limit 47 ps). The trunk is
-  balanced on placement parasitics, not on its routed ones.
-* Domain skew: sign-off's figure and flat timing's are taken over every register, the
-  divider registers included, which the specification names as the one exception. Flat
-  timing reads 569.7 ps for `clk_core` at SS; the figure without the divider registers
-  has not been measured.
+  global-route parasitics. A slew margin at global route left the repair unfinished after
+  32 minutes and was withdrawn.
+* `clk_core` reads 631.9 ps of flat insertion (limit 600 ps), and three top port registers
+  lie 74.5 ps from the mean arrival (limit 47 ps). The trunk is balanced on placement
+  parasitics, not on its routed ones.
+* Domain skew of `clk_core`, flat, without the divider registers: 112.4 ps at SS (limit
+  100 ps). Sign-off's partition figure counts the divider (209 ps).
+* Sign-off's `port_buffers` at the top counts the MAC ports, which meet a buffer inside the
+  partitions; a 'tool:' row, with `checks/port_buffers.tcl` standing in.
 * No whole `make signoff` from a clean checkout has been run on the second floorplan.
