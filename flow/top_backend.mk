@@ -30,8 +30,9 @@ $(top)/route.done: $(top)/global.done FORCE
 	  $(call openroad,mcr_top,mcr_top/route.tcl,$(top)/global.odb,$(top)/route.odb))
 
 # ECO on the routed database with its extracted parasitics, in func at the slow corner:
-# port-register skew, slew, setup and hold. Its detailed route takes about as long as the
-# route stage's, so the fast corner and shift get no session of their own yet.
+# port-register skew, slew, setup and hold. It is not yet part of the chain to the final
+# database: on the second floorplan its detailed route stopped at a pin without access and,
+# routing every net again, ended with 537 violations (run record: MAC arcs from the paths).
 $(top)/eco.done: $(top)/route.done FORCE
 	$(call stage,mcr_top,eco,$< flow/mcr_top/eco.tcl $(top_inputs),$(top)/eco.odb,\
 	  MODE=func CORNER=slow REPAIRS="port_skew design setup hold" SPEF=$(top)/route.odb.spef \
@@ -39,9 +40,9 @@ $(top)/eco.done: $(top)/route.done FORCE
 
 # Final database, netlist, DEF, abstract and parasitics, and the GDS with the partition's GDS
 # merged in. The SRAMs have no layout in the kit and stay empty cells.
-$(top)/final.done: $(top)/eco.done FORCE
+$(top)/final.done: $(top)/route.done FORCE
 	$(call stage,mcr_top,final,$< flow/final.tcl $(top_inputs) $(port)/final.gds,$(top)/final.gds,\
-	  $(call openroad,mcr_top,final.tcl,$(top)/eco.odb,$(top)/final.odb) && \
+	  $(call openroad,mcr_top,final.tcl,$(top)/route.odb,$(top)/final.odb) && \
 	  python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
 	    --output $(top)/final.lyt --lef-files $(kit_lefs) \
 	    $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef \

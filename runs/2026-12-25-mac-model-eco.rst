@@ -137,10 +137,37 @@ and swapped 301 to another threshold voltage, and it routed 1,497 nets again.
   route ran beside it. Only one detailed route of the top fits in this machine's memory.
 * Trial 2, with the scan flops held at their threshold voltage and ``pin_access`` before
   the route: the same stop at the same pin after the second pass. The cause is not the
-  flop's threshold voltage. The stage then routes every signal net (45,698) again; that
-  route's outcome is given below.
+  flop's threshold voltage: in the trial's database the flop is still RVT, and it and its
+  neighbours in the row stand where they stood; the route stage had given the pin one
+  access point. The stage then routed every signal net (45,698) again: its
+  passes read 21,650, 2,493, 1,610 and then 537 violations, which the later passes did not
+  clear (187 shorts, 125 metal spacing, 110 end-of-line keep-out, 92 cut spacing, 23
+  end-of-line spacing, on M2 and M3 near x = 273 to 298 um, y = 91 to 106 um, where the
+  column band meets the centre). The stage failed on them, as it should.
+
+The ECO stage therefore stays out of the chain to the final database: ``final`` is made
+from the route stage's database, as for s6m, and ``make eco-mcr_top`` runs the stage on
+its own. Before it can serve, the stop at a pin whose net was kept needs its cause, and
+the repairs need room where they add buffers in the centre.
 
 Own scripts on s6m
 ------------------
 
-See the closing lines of this record, written when they ended.
+Run as the make targets of ``signoff-scripts`` one by one, with ``OWN_THREADS=2``:
+
+* ``signoff-own``: FAIL in ``flat_timing`` alone. Four-state runs, layout targets, size
+  (30,530) and ``port_buffers`` (4,200 MAC ports, each on a buffer inside its partition)
+  pass. Flat timing reads setup -118.2 ps at SS, hold +14.3 ps func SS, -43.0 ps func FF
+  (96 endpoints), +5.1 ps shift SS and -43.0 ps shift FF (601 endpoints, from 2,640 on the
+  second floorplan), ``clk_core`` insertion 631.9 ps and, without the nine divider
+  registers, skew 112.4 ps at SS and 84.7 ps at FF.
+* ``checks-broken``: every check fails on its case, the new ``port_buffers`` case too.
+* Scan shift of every chain: the partition's chain and the top's 8 chains pass, and both
+  fail on their cases.
+* ``crossing-skew``: PASS, 38.9 ps (SS) and 31.0 ps (FF) in every partition, ``clk_half``
+  41.7 ps and 34.8 ps; its broken case fails.
+* ``mac-pins-check`` matches ``doc/mac_pins.rst``; its moved pin fails.
+* ``handoff`` and its read-back pass, the shift models of the top included; the damaged
+  views fail.
+* ``shift-reset-mcr_top``: 8 of 8 partitions held in reset through the shift; the chained
+  case fails.

@@ -31,3 +31,8 @@ date,level,stage,build,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_a
 2026-12-25,mcr_top,global route,second floorplan (table gaps 16 um),-30.0,-71.9,-87.0,0,,,,2026-12-25-second-floorplan.rst
 2026-12-25,mcr_top,detail route,second floorplan,,,,,0,5789.3,,2026-12-25-second-floorplan.rst
 2026-12-25,mcr_top,signoff,second floorplan,-118.2,,-283.1,,0,5837.8,41545,2026-12-25-second-floorplan.rst (SIGNOFF OPEN)
+2026-12-25,mcr_port,signoff,s7 (second floorplan partition with MAC arcs from the paths),18.6,,5.7,,0,3149.4,,2026-12-25-mac-model-eco.rst (SIGNOFF PASS)
+2026-12-25,mcr_top,global route,s7 (20% slew and capacitance margins),-239.7,-15433.0,-16.0,0,,,,2026-12-25-mac-model-eco.rst (repair unfinished after 32 min; stopped)
+2026-12-25,mcr_top,signoff,s6m (second floorplan layout; new partition views and shift budgets),-118.2,,-43.0,,0,5837.8,41545,2026-12-25-mac-model-eco.rst (SIGNOFF OPEN)
+2026-12-25,mcr_top,eco,ECO trial 1 on the second floorplan (changed nets only),,,,,,,,2026-12-25-mac-model-eco.rst (DRT-1231; full reroute killed at 23 GB)
+2026-12-25,mcr_top,eco,ECO trial 2 on the second floorplan (scan flops held; then every net routed),,,,,537,,,2026-12-25-mac-model-eco.rst (failed with 537 routing violations)

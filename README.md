@@ -73,7 +73,7 @@ top with the partition views of commit fc6433c, finished and signed off by hand
 | `tb/`, `model/` | self-checking testbench `mcr_top_tb`, transaction-level reference model, Murphi models |
 | `constraints/` | one SDC per level and mode (`func`, `shift`) |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, with settings per level |
-| `checks/` | the project's own sign-off scripts (four-state reset run, layout targets, flat timing, crossing skew) |
+| `checks/` | the project's own sign-off scripts (four-state reset run, layout targets, size, flat timing, crossing skew, the MAC ports' buffers inside the partitions) |
 | `tests/` | the floorplan check, the scan shift and reset-through-shift simulations and the bank bit-flip harness, with failing cases in `tests/cases/` |
 | `signoff/` | sign-off configuration of each level and its locked limits, and the pending list |
 | `runs/` | table of runs, run records and layout pictures |
@@ -94,6 +94,7 @@ command, which is the project's sign-off and is required. `make model` needs Deb
 | `make report-mcr_port report-mcr_top` | both levels through detailed placement, with timing, overflow and cut reports |
 | `make final-mcr_port scan-test-mcr_port` | the partition to GDS, netlist, SPEF, LEF and Liberty, and the scan shift simulation |
 | `make cts-mcr_top global-mcr_top route-mcr_top final-mcr_top` | the top's chains, trees and hold repair, global route with repair on its parasitics, detailed route and GDS, on the routed partition's views |
+| `make eco-mcr_top` | the top's ECO on its routed database (port-register skew, slew, setup and hold at SS, only the touched nets routed again); not yet in the chain to the final database, since it has not routed clean |
 | `make -j2 signoff` | both levels to GDS, `signoff run` on each, the own scripts with their failing cases, and the hand-off views |
 | `make -j2 handoff` | GDS, LEF, Liberty (SS and FF, `func` and `shift`), netlists, SPEF and SDC of both levels, read back by `handoff-check` |
 | `make crossing-skew`, `make mac-pins-check` | skew between `clk_core` and each divided clock at its crossings, per partition, and the south pin order compared with `doc/mac_pins.rst` |
@@ -149,8 +150,9 @@ Open:
 * The top's setup misses by 118.2 ps at SS on the longest crossings of the strip, and
   `scan_out[7]` by 68.6 ps. The top now has an ECO stage (`make eco-mcr_top`: port-register
   skew, slew, setup and hold on the routed database at SS), but on the second floorplan its
-  detailed route stopped twice at a pin without access (DRT-1231) and then routed every net
-  again; it has not yet produced a signed-off database.
+  detailed route stopped twice at a pin without access (DRT-1231) and, routing every net
+  again, ended with 537 violations in the centre. It stays out of the chain to the final
+  database until it routes clean.
 * Hold at the top at TT and FF: 55 endpoints at FF, most of them a group-table macro whose
   clock leaf is fed over a long wire, which the ECO's SS session does not reach.
 * Slew over 320 ps at 878 pins at SS on the write buses, whose repeaters were sized on
