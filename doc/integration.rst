@@ -12,8 +12,10 @@ The block is not signed off. Figures below name the run that produced them. The 
 whole ``make signoff`` run was made on the first floorplan. The second floorplan
 (Massif-MCR specification, Floorplan) was built, routed and signed off at both levels in
 the second-floorplan build, whose record is in ``runs/``: the partition passes and the
-top is open on slack, clocks and slew. Rows marked "not measured" were not read in
-either build.
+top is open on slack, clocks and slew. The s6m build signed the same top layout off
+again with the partition's corrected timing views and the MAC ports' shift budgets at
+the pin: its hold at SS passes in both modes, and it stays open on setup, hold at TT and
+FF, port skew and slew. Rows marked "not measured" were not read in any build.
 
 Outline and layers
 ------------------
@@ -171,10 +173,15 @@ chip must balance the fabric's registers against that arrival, which lies behind
      - 393.5 to 408.9 ps
      - same
    * - top's ``clk_core`` pin
-     - ``pN_mac_clk`` for each ``N``
-     - not measured
-     - not measured
-     -
+     - ``pN_mac_clk`` for each ``N``, ``func`` (``clk_mac_N``)
+     - 619.0 (``p7``) to 635.0 ps (``p1``)
+     - 384.4 (``p5``) to 399.0 ps (``p1``)
+     - s6m build (second-floorplan layout), sign-off's clock origins
+   * - top's ``scan_clk`` pin
+     - ``pN_mac_clk`` for each ``N``, ``shift``
+     - 657.5 (``p7``) to 673.5 ps (``p1``)
+     - 404.5 (``p5``) to 419.1 ps (``p1``)
+     - same
 
 The forwarded clock reaches the partition's pin 41.7 ps (SS) after the mean of its
 MAC-side registers. The first whole run read 937.2 ps of flat ``clk_core`` insertion on

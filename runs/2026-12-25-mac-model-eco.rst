@@ -171,3 +171,9 @@ Run as the make targets of ``signoff-scripts`` one by one, with ``OWN_THREADS=2`
   views fail.
 * ``shift-reset-mcr_top``: 8 of 8 partitions held in reset through the shift; the chained
   case fails.
+* ``buffer-fault-test`` (R10): passes, and fails with the transmit check off.
+
+The loop ended ``signoff-scripts: failed in: signoff-own``, for flat timing alone. The
+forwarded clocks' arrival at the pins in sign-off (clock origins of ``clk_mac_N`` and of the
+forwarded scan clocks) is now in the integration notes: 619.0 to 635.0 ps at SS and 384.4 to
+399.0 ps at FF in ``func``.
