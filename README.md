@@ -16,11 +16,12 @@ The design is **not signed off**. In the second whole build (the second floorpla
 `build/s6`, recorded in `runs/2026-12-25-second-floorplan.rst`) the partition ends SIGNOFF
 PASS and the top is routed with no violation, clean in DRC and LVS, within its IR-drop
 share and 24 of 24 gate-level runs. With the partition's timing views corrected at the MAC
-side and the MAC ports' shift budgets taken at the pin (build `s6m`, commit eec6f6c,
-`runs/2026-12-25-mac-model-eco.rst`), the top's hold at SS passes in both modes; its
-sign-off stays OPEN on setup, fast-corner hold, port skew and slew, each listed in
-`signoff/pending`. These builds were made by several invocations of make and `signoff
-run`, not by one `make signoff` from a clean checkout. The requirements estimated the top at 19,000 cells; the specification plans
+side and the MAC ports' shift budgets taken at the pin (build `s6m`, partition views of
+commit fc6433c, constraints of commit eec6f6c, `runs/2026-12-25-mac-model-eco.rst`), the
+top's hold at SS passes in both modes; its sign-off stays OPEN on setup, fast-corner
+hold, port skew and slew, each listed in `signoff/pending`. These builds were made by
+several invocations of make and `signoff run`, not by one `make signoff` from a clean
+checkout. The requirements estimated the top at 19,000 cells; the specification plans
 31,000 logic cells from its unit table, and the top has 30,530.
 
 ## Targets and results
@@ -28,9 +29,9 @@ run`, not by one `make signoff` from a clean checkout. The requirements estimate
 Figures marked (est.) rest on the typical-only SRAM models or on placement parasitics.
 "Second floorplan" is the build recorded in `runs/2026-12-25-second-floorplan.rst`, whose
 scripts and settings are those of commit 25293ec, with sign-off run on the pending list of
-the commit that records it. "First pass" is `runs/2026-12-25-first-pass.rst`. "s6m" is the second floorplan's routed
-top with the partition views of commit fc6433c, finished and signed off by hand
-(`runs/2026-12-25-mac-model-eco.rst`).
+the commit that records it. "First pass" is `runs/2026-12-25-first-pass.rst`. "s6m" is
+the second floorplan's routed top with the partition views of commit fc6433c, finished and
+signed off by hand on the constraints of commit eec6f6c (`runs/2026-12-25-mac-model-eco.rst`).
 
 | target | limit | measured | run |
 |---|---|---|---|
