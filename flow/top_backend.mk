@@ -29,20 +29,22 @@ $(top)/route.done: $(top)/global.done FORCE
 	$(call stage,mcr_top,route,$< flow/mcr_top/route.tcl $(top_inputs),$(top)/route.odb,\
 	  $(call openroad,mcr_top,mcr_top/route.tcl,$(top)/global.odb,$(top)/route.odb))
 
-# ECO on the routed database with its extracted parasitics, in func at the slow corner:
-# port-register skew, slew, setup and hold. It is not yet part of the chain to the final
-# database: on the second floorplan its detailed route stopped at a pin without access and,
-# routing every net again, ended with 537 violations (run record: MAC arcs from the paths).
+# ECO on the routed database with its extracted parasitics, in func at the slow corner: the
+# port registers moved to a leaf at the clock's mean arrival, then hold. Slew and setup
+# repair (REPAIRS="port_skew design setup hold") are not in the chain yet: with them, on the
+# second floorplan, the detailed route stopped at a pin without access and, routing every
+# net again, ended with 537 violations; with the port registers alone it routed clean
+# (run record: MAC arcs from the paths).
 $(top)/eco.done: $(top)/route.done FORCE
 	$(call stage,mcr_top,eco,$< flow/mcr_top/eco.tcl $(top_inputs),$(top)/eco.odb,\
-	  MODE=func CORNER=slow REPAIRS="port_skew design setup hold" SPEF=$(top)/route.odb.spef \
+	  MODE=func CORNER=slow REPAIRS="port_skew hold" SPEF=$(top)/route.odb.spef \
 	    $(call openroad,mcr_top,mcr_top/eco.tcl,$(top)/route.odb,$(top)/eco.odb))
 
 # Final database, netlist, DEF, abstract and parasitics, and the GDS with the partition's GDS
 # merged in. The SRAMs have no layout in the kit and stay empty cells.
-$(top)/final.done: $(top)/route.done FORCE
+$(top)/final.done: $(top)/eco.done FORCE
 	$(call stage,mcr_top,final,$< flow/final.tcl $(top_inputs) $(port)/final.gds,$(top)/final.gds,\
-	  $(call openroad,mcr_top,final.tcl,$(top)/route.odb,$(top)/final.odb) && \
+	  $(call openroad,mcr_top,final.tcl,$(top)/eco.odb,$(top)/final.odb) && \
 	  python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
 	    --output $(top)/final.lyt --lef-files $(kit_lefs) \
 	    $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef \

@@ -145,10 +145,22 @@ and swapped 301 to another threshold voltage, and it routed 1,497 nets again.
   end-of-line spacing, on M2 and M3 near x = 273 to 298 um, y = 91 to 106 um, where the
   column band meets the centre). The stage failed on them, as it should.
 
-The ECO stage therefore stays out of the chain to the final database: ``final`` is made
-from the route stage's database, as for s6m, and ``make eco-mcr_top`` runs the stage on
-its own. Before it can serve, the stop at a pin whose net was kept needs its cause, and
-the repairs need room where they add buffers in the centre.
+* Trial 3, with ``REPAIRS="port_skew hold"``: three port registers moved (hold at SS found
+  nothing to repair). The route's passes read 114, 87 and then 0 violations. Setup stayed
+  at -118.2 ps. This database, finished by hand as s6p and signed off with ``--record``:
+
+  ::
+
+      SIGNOFF FAIL mcr_top (not signed off): 26 passed; failed: clocks; open: slack, electrical
+
+  The clocks check failed only because nothing failed under its pending row any more:
+  port skew passes at every corner. Hold at TT is -9.9 ps at 8 endpoints and at FF -42.9
+  ps at 50, the group-table macro alone (the ``u_half_div`` scan input, whose register
+  moved, no longer misses). The pending row for clocks is removed.
+
+The ECO stage is in the chain to the final database with ``REPAIRS="port_skew hold"``.
+Slew and setup repair stay out of it until the stop at a pin whose net was kept has its
+cause and the repairs have room where they add buffers in the centre.
 
 Own scripts on s6m
 ------------------

@@ -36,3 +36,4 @@ date,level,stage,build,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_a
 2026-12-25,mcr_top,signoff,s6m (second floorplan layout; new partition views and shift budgets),-118.2,,-43.0,,0,5837.8,41545,2026-12-25-mac-model-eco.rst (SIGNOFF OPEN)
 2026-12-25,mcr_top,eco,ECO trial 1 on the second floorplan (changed nets only),,,,,,,,2026-12-25-mac-model-eco.rst (DRT-1231; full reroute killed at 23 GB)
 2026-12-25,mcr_top,eco,ECO trial 2 on the second floorplan (scan flops held; then every net routed),,,,,537,,,2026-12-25-mac-model-eco.rst (failed with 537 routing violations)
+2026-12-25,mcr_top,signoff,s6p (s6m after the ECO that moves the port registers),-118.2,,-42.9,,0,5837.8,41545,2026-12-25-mac-model-eco.rst (FAIL only on the emptied clocks pending row)

@@ -18,8 +18,10 @@ PASS and the top is routed with no violation, clean in DRC and LVS, within its I
 share and 24 of 24 gate-level runs. With the partition's timing views corrected at the MAC
 side and the MAC ports' shift budgets taken at the pin (build `s6m`, partition views of
 commit fc6433c, constraints of commit eec6f6c, `runs/2026-12-25-mac-model-eco.rst`), the
-top's hold at SS passes in both modes; its sign-off stays OPEN on setup, fast-corner
-hold, port skew and slew, each listed in `signoff/pending`. These builds were made by
+top's hold at SS passes in both modes. An ECO that moves three port registers to a leaf at
+the mean arrival then closed port skew (build `s6p`, same record): the top's clocks check
+passes, and its sign-off stays OPEN on setup, fast-corner hold and slew, each listed in
+`signoff/pending`. These builds were made by
 several invocations of make and `signoff run`, not by one `make signoff` from a clean
 checkout. The requirements estimated the top at 19,000 cells; the specification plans
 31,000 logic cells from its unit table, and the top has 30,530.
@@ -58,7 +60,7 @@ signed off by hand on the constraints of commit eec6f6c (`runs/2026-12-25-mac-mo
 | insertion of the divided clocks, flat | 700 ps | `clk_mac` 619.7 to 636.5 ps, `clk_half` 582.6 ps (SS) | second floorplan, flat timing |
 | skew in a domain | 100 ps | flat `clk_core` 112.4 ps at SS and 84.7 ps at FF without the nine divider registers, as the specification takes it (569.7 ps with them; miss at SS); `clk_mac` 19.5 ps, `clk_half` 6.1 ps; partition alone 209 ps in sign-off with its divider | s6m, flat timing; partition sign-off |
 | skew between `clk_core` and a divided clock at crossings | 50 ps | `clk_mac` 38.9 ps (SS) and 31.0 ps (FF) in each partition; `clk_half` 41.7 ps and 34.8 ps (flat timing's pairs: 39.8 ps and 34.8 ps) | second floorplan, `make crossing-skew` and flat timing |
-| port registers from the mean arrival | 47 ps in sign-off | partition 36.2 ps; top 74.5 ps at `u_reset` and the two `clk_half` phase registers (SS, miss) | second floorplan, s6m |
+| port registers from the mean arrival | 47 ps in sign-off | partition 36.2 ps; top passes after the ECO moved three registers (74.5 ps before, at `u_reset` and the two `clk_half` phase registers) | s6p (s6m before the ECO) |
 | clock slew | 60 ps | partition 44.8 ps, top 44.0 ps (TT) | second floorplan |
 | top scan chains | 8, through partition k | 8 chains of 4,743 or 4,744 flops pass the shift simulation of the final netlist; 10 top flops (the `clk_half` divider and the partitions' reset registers) stay off the chains | second floorplan, `make scan-test-mcr_top` |
 | SLVT share | 35% | 0% partition, 1.5% top (606 cells), 0.3% of the whole design | second floorplan, own layout check |
@@ -95,7 +97,7 @@ command, which is the project's sign-off and is required. `make model` needs Deb
 | `make report-mcr_port report-mcr_top` | both levels through detailed placement, with timing, overflow and cut reports |
 | `make final-mcr_port scan-test-mcr_port` | the partition to GDS, netlist, SPEF, LEF and Liberty, and the scan shift simulation |
 | `make cts-mcr_top global-mcr_top route-mcr_top final-mcr_top` | the top's chains, trees and hold repair, global route with repair on its parasitics, detailed route and GDS, on the routed partition's views |
-| `make eco-mcr_top` | the top's ECO on its routed database (port-register skew, slew, setup and hold at SS, only the touched nets routed again); not yet in the chain to the final database, since it has not routed clean |
+| `make eco-mcr_top` | the top's ECO on its routed database: port registers moved to a leaf at the mean arrival, and hold at SS, only the touched nets routed again (slew and setup repair are written but not in the chain) |
 | `make -j2 signoff` | both levels to GDS, `signoff run` on each, the own scripts with their failing cases, and the hand-off views |
 | `make -j2 handoff` | GDS, LEF, Liberty (SS and FF, `func` and `shift`), netlists, SPEF and SDC of both levels, read back by `handoff-check` |
 | `make crossing-skew`, `make mac-pins-check` | skew between `clk_core` and each divided clock at its crossings, per partition, and the south pin order compared with `doc/mac_pins.rst` |
@@ -152,16 +154,15 @@ Open:
   `scan_out[7]` by 68.6 ps. The top now has an ECO stage (`make eco-mcr_top`: port-register
   skew, slew, setup and hold on the routed database at SS), but on the second floorplan its
   detailed route stopped twice at a pin without access (DRT-1231) and, routing every net
-  again, ended with 537 violations in the centre. It stays out of the chain to the final
-  database until it routes clean.
+  again, ended with 537 violations in the centre. In the chain it now moves the port
+  registers and repairs hold only, which routed clean; slew and setup repair stay out.
 * Hold at the top at TT and FF: 55 endpoints at FF, most of them a group-table macro whose
   clock leaf is fed over a long wire, which the ECO's SS session does not reach.
 * Slew over 320 ps at 878 pins at SS on the write buses, whose repeaters were sized on
   global-route parasitics. A slew margin at global route left the repair unfinished after
   32 minutes and was withdrawn.
-* `clk_core` reads 631.9 ps of flat insertion (limit 600 ps), and three top port registers
-  lie 74.5 ps from the mean arrival (limit 47 ps). The trunk is balanced on placement
-  parasitics, not on its routed ones.
+* `clk_core` reads 631.9 ps of flat insertion (limit 600 ps). The trunk is balanced on
+  placement parasitics, not on its routed ones. (Port skew is closed by the ECO stage.)
 * Domain skew of `clk_core`, flat, without the divider registers: 112.4 ps at SS (limit
   100 ps). Sign-off's partition figure counts the divider (209 ps).
 * Sign-off's `port_buffers` at the top counts the MAC ports, which meet a buffer inside the
