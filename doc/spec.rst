@@ -1144,6 +1144,15 @@ shift the ``clk_half`` mux takes the core root through a delay line of its own, 
 replaces the divider's clock-to-output. The divider stays off the scan chains, so that
 it drives the mux alone.
 
+On the routed top the register tree spreads further than on placement parasitics: on the
+second floorplan the top's registers and latches arrived between 520 ps and 631 ps at
+SS, the latest on the leaf of the lockup latches by the north pins and on the leaves of
+the free list. The top's ECO stage therefore reads every leaf of the register tree and
+of the SRAMs on the extracted parasitics, and a leaf whose latest sink arrives later than
+590 ps at SS (the 600 ps limit less 10 ps for the difference between the stage's timing
+and flat timing) is fed from its parent's input, one buffer earlier. Hold is repaired
+after that at both corners, on the parasitics of the new clock wires.
+
 Power
 -----
 

@@ -29,16 +29,27 @@ $(top)/route.done: $(top)/global.done FORCE
 	$(call stage,mcr_top,route,$< flow/mcr_top/route.tcl $(top_inputs),$(top)/route.odb,\
 	  $(call openroad,mcr_top,mcr_top/route.tcl,$(top)/global.odb,$(top)/route.odb))
 
-# ECO on the routed database with its extracted parasitics, in func at the slow corner: the
-# port registers moved to a leaf at the clock's mean arrival, then hold. Slew and setup
-# repair (REPAIRS="port_skew design setup hold") are not in the chain yet: with them, on the
-# second floorplan, the detailed route stopped at a pin without access and, routing every
-# net again, ended with 537 violations; with the port registers alone it routed clean
-# (run record: MAC arcs from the paths).
+# ECO on the routed database with its extracted parasitics, one mode and one corner a
+# session, each routing only what it changed (a session that changes nothing keeps every
+# route): in func at the slow corner, the port registers moved to a leaf at the clock's mean
+# arrival, the late clock leaves fed one level earlier, and hold; hold at the fast corner in
+# func and in shift; then hold at the slow corner again in func and in shift, on the
+# parasitics of the new clock wires. Slew and setup repair (REPAIRS="... design setup ...")
+# are not in the chain: on the second floorplan their hundreds of new and resized cells left
+# the detailed route with 537 and 1,270 violations that its later passes did not reduce (run
+# records: MAC arcs from the paths; clock leaves).
 $(top)/eco.done: $(top)/route.done FORCE
-	$(call stage,mcr_top,eco,$< flow/mcr_top/eco.tcl $(top_inputs),$(top)/eco.odb,\
-	  MODE=func CORNER=slow REPAIRS="port_skew hold" SPEF=$(top)/route.odb.spef \
-	    $(call openroad,mcr_top,mcr_top/eco.tcl,$(top)/route.odb,$(top)/eco.odb))
+	$(call stage,mcr_top,eco,$< flow/mcr_top/eco.tcl $(top_inputs) constraints/mcr_top_shift.sdc,$(top)/eco.odb,\
+	  MODE=func CORNER=slow REPAIRS="port_skew clock_leaves hold" SPEF=$(top)/route.odb.spef \
+	    $(call openroad,mcr_top,mcr_top/eco.tcl,$(top)/route.odb,$(top)/eco_func_slow.odb) && \
+	  MODE=func CORNER=fast REPAIRS="hold" SPEF=$(top)/eco_func_slow.odb.spef \
+	    $(call openroad,mcr_top,mcr_top/eco.tcl,$(top)/eco_func_slow.odb,$(top)/eco_func_fast.odb) && \
+	  MODE=shift CORNER=fast REPAIRS="hold" SPEF=$(top)/eco_func_fast.odb.spef \
+	    $(call openroad,mcr_top,mcr_top/eco.tcl,$(top)/eco_func_fast.odb,$(top)/eco_shift_fast.odb) && \
+	  MODE=func CORNER=slow REPAIRS="hold" SPEF=$(top)/eco_shift_fast.odb.spef \
+	    $(call openroad,mcr_top,mcr_top/eco.tcl,$(top)/eco_shift_fast.odb,$(top)/eco_hold_slow.odb) && \
+	  MODE=shift CORNER=slow REPAIRS="hold" SPEF=$(top)/eco_hold_slow.odb.spef \
+	    $(call openroad,mcr_top,mcr_top/eco.tcl,$(top)/eco_hold_slow.odb,$(top)/eco.odb))
 
 # Final database, netlist, DEF, abstract and parasitics, and the GDS with the partition's GDS
 # merged in. The SRAMs have no layout in the kit and stay empty cells.

@@ -37,3 +37,8 @@ date,level,stage,build,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_a
 2026-12-25,mcr_top,eco,ECO trial 1 on the second floorplan (changed nets only),,,,,,,,2026-12-25-mac-model-eco.rst (DRT-1231; full reroute killed at 23 GB)
 2026-12-25,mcr_top,eco,ECO trial 2 on the second floorplan (scan flops held; then every net routed),,,,,537,,,2026-12-25-mac-model-eco.rst (failed with 537 routing violations)
 2026-12-25,mcr_top,signoff,s6p (s6m after the ECO that moves the port registers),-118.2,,-42.9,,0,5837.8,41545,2026-12-25-mac-model-eco.rst (FAIL only on the emptied clocks pending row)
+2026-12-26,mcr_top,eco,s8e (second floorplan; port_skew design setup hold; stopped by hand in its second route),,,,,,,,2026-12-26-clock-leaves.rst (DRT-1231 at port_column[3].u_column/_602_/SI)
+2026-12-26,mcr_top,eco,s8 trial 1 (port_skew clock_leaves design setup hold),,,,,1270,,,2026-12-26-clock-leaves.rst (failed with 1270 routing violations after two DRT-1231 stops)
+2026-12-26,mcr_top,eco,s8 (port_skew clock_leaves hold at SS; hold at FF and SS in both modes),-118.1,,19.1,,0,,,2026-12-26-clock-leaves.rst (every route clean)
+2026-12-26,mcr_port,signoff,s8 (second floorplan partition; run again),18.6,,5.7,,0,3149.4,,2026-12-26-clock-leaves.rst (SIGNOFF PASS)
+2026-12-26,mcr_top,signoff,s8 (second floorplan layout after the ECO chain),-118.1,,7.8,,0,5847.1,,2026-12-26-clock-leaves.rst (SIGNOFF OPEN)

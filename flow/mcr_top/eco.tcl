@@ -1,6 +1,7 @@
 # ECO on the routed top, one mode and one corner a session, on the parasitics extracted from
 # its input. REPAIRS lists what the session does, in this order:
 #   port_skew  each clk_core port register moved to the leaf whose arrival is nearest the mean
+#   clock_leaves  a clk_core leaf whose sinks arrive late fed one level earlier
 #   design     slew and capacitance
 #   setup      setup
 #   hold       hold
@@ -19,7 +20,7 @@ set_dont_use {SDFHx1_ASAP7_75t_L SDFHx1_ASAP7_75t_SL}
 set reports [file rootname $::env(OUTPUT)]
 set repairs $::env(REPAIRS)
 foreach repair $repairs {
-  if {$repair ni {port_skew design setup hold}} {
+  if {$repair ni {port_skew clock_leaves design setup hold}} {
     error "unknown repair $repair"
   }
 }
@@ -153,6 +154,71 @@ if {"port_skew" in $repairs} {
   }
 }
 
+# Late arrival of the rising clk_core edge at a pin, in ps, or "" where none arrives
+proc late_arrival {pin} {
+  set latest ""
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp {^\S+ \S+ \S+ clk_core \^ \(clock prop} [$path tag]]} {
+      set time [expr {[$path arrival] * 1e12}]
+      if {$latest eq "" || $time > $latest} {
+        set latest $time
+      }
+    }
+  }
+  $paths finish
+  return $latest
+}
+
+if {"clock_leaves" in $repairs} {
+  # The specification holds clk_core's insertion at every register to 600 ps at SS, measured
+  # flat. On the routed parasitics a few leaves of the register tree and of the SRAMs arrive
+  # later than the rest: the lockup latches' leaf by the north pins, the free list's leaves
+  # and a group-table SRAM's leaf at the end of a long wire. Each leaf whose latest sink
+  # arrives over the bound is fed from its parent's input, one buffer earlier, which moves
+  # it by that buffer's delay. The grandparent then drives the moved leaves too, and its
+  # other branches arrive later: on the second floorplan up to 38 ps, which left leaves
+  # that had been on time over the bound (run record: clock leaves).
+  sta::worst_slack_cmd max
+  set bound [expr {$clock_insertion_limit_ps - $clock_insertion_margin_ps}]
+  set moves {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^(clkbuf_leaf_\d+_core_clock_root|clk_memory_leaf_\d+)$} [$inst getName]]} continue
+    set latest ""
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set time [late_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+      if {$time ne "" && ($latest eq "" || $time > $latest)} {
+        set latest $time
+      }
+    }
+    if {$latest eq "" || $latest <= $bound} continue
+    set feed [[$inst findITerm A] getNet]
+    set parent ""
+    foreach iterm [$feed getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set parent [$iterm getInst]
+      }
+    }
+    if {$parent eq "" || ![regexp {^clk(buf)?_} [$parent getName]] || [$parent findITerm A] eq "NULL"} {
+      error "clock_leaves: [$inst getName] arrives at [format %.1f $latest] ps and has no parent buffer to skip"
+    }
+    lappend moves [list $inst $feed [[$parent findITerm A] getNet] $latest $parent]
+  }
+  foreach move $moves {
+    lassign $move inst feed earlier latest parent
+    set input [$inst findITerm A]
+    $input disconnect
+    $input connect $earlier
+    dict set touched_nets [$feed getName] 1
+    dict set touched_nets [$earlier getName] 1
+    puts [format "clock_leaves: %s, latest sink at %.1f ps (bound %.1f ps), now fed ahead of %s" \
+      [$inst getName] $latest $bound [$parent getName]]
+  }
+  puts "clock_leaves: [llength $moves] leaves fed one level earlier"
+}
+
 if {"design" in $repairs} {
   # margins for the difference between this extraction and sign-off's
   repair_design -max_wire_length $max_wire_length -slew_margin 10 -cap_margin 10
@@ -213,6 +279,40 @@ foreach inst [concat $changed $swapped] {
     }
   }
 }
+# Kept nets on the scan flops near a change are routed again too. In four trials the router,
+# ripping up kept wires around the changes in its third pass, stopped at a scan input of an
+# unchanged flop (SDFHx1 SI or SE, 0.8 um and 1.5 um from a changed cell) that had no access
+# point left (DRT-1231), 25 minutes into each route; with those two flops' wires removed
+# the route went past that pass.
+set near [ord::microns_to_dbu $flop_reroute_radius_um]
+set boxes {}
+foreach inst [concat $changed $swapped] {
+  set box [$inst getBBox]
+  lappend boxes [list [expr {[$box xMin] - $near}] [expr {[$box yMin] - $near}] \
+    [expr {[$box xMax] + $near}] [expr {[$box yMax] + $near}]]
+}
+set near_flops 0
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]] || $inst in $changed} continue
+  set box [$inst getBBox]
+  set x0 [$box xMin]
+  set y0 [$box yMin]
+  set x1 [$box xMax]
+  set y1 [$box yMax]
+  foreach area $boxes {
+    lassign $area ax0 ay0 ax1 ay1
+    if {$x1 >= $ax0 && $x0 <= $ax1 && $y1 >= $ay0 && $y0 <= $ay1} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
+          dict set touched_nets [$net getName] 1
+        }
+      }
+      incr near_flops
+      break
+    }
+  }
+}
 set rerouted 0
 foreach name [dict keys $touched_nets] {
   set net [$block findNet $name]
@@ -221,7 +321,7 @@ foreach name [dict keys $touched_nets] {
     incr rerouted
   }
 }
-puts "eco: $rerouted nets routed again"
+puts "eco: $rerouted nets routed again, those of $near_flops scan flops within $flop_reroute_radius_um um of a change among them"
 global_route -end_incremental -congestion_report_file $reports.congestion.rpt
 
 set fillers {}
@@ -232,26 +332,81 @@ filler_placement $fillers
 check_placement -verbose
 global_connect
 
-# access points for the new, resized and swapped cells
-pin_access
+# With no cell changed and no wire removed, the routes stand as they are and the router does
+# not run.
+set unchanged [expr {[llength $changed] + [llength $swapped] == 0 && $rerouted == 0}]
+if {$unchanged} {
+  puts "eco: nothing changed; every route is kept"
+  file delete $reports.drc.rpt
+} else {
+  # access points for the new, resized and swapped cells
+  pin_access
+}
 
-# Should the router still stop at a pin without an access point (DRT-1231) on a net whose
-# wires were kept, every signal net off the clock tree is routed again within its guides,
-# as the partition's ECO does.
-file delete $reports.drc.rpt
-if {[catch {detailed_route -output_drc $reports.drc.rpt -verbose 1} message]} {
-  if {![string match *DRT-1231* $message]} {
+# The router can stop at a pin without an access point (DRT-1231) on a net whose wires
+# were kept: the wires of that pin's cell are then removed too and the route runs again, up
+# to eight times. A pin named a second time has every cell within 2 um of it routed again.
+proc instance_nets {block inst touched} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
+      dict set touched [$net getName] 1
+    }
+  }
+  return $touched
+}
+set stopped_pins {}
+for {set attempt 1} {!$unchanged} {incr attempt} {
+  file delete $reports.drc.rpt
+  # the error carries only its number; the pin is in the log, which is copied to a string
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $reports.drc.rpt -verbose 1} message]
+  set log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $log -> pin] || $attempt == 8} {
     error "detailed route stopped: $message"
   }
-  set rerouted 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
+  # the database keeps the escaped brackets of the flattened names
+  set inst_name [join [lrange [split $pin /] 0 end-1] /]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ ""} $inst_name]]
   }
-  puts "eco: the route stopped at a pin without access; $rerouted signal nets routed again"
-  file delete $reports.drc.rpt
-  detailed_route -output_drc $reports.drc.rpt -verbose 1
+  if {$inst eq "NULL"} {
+    error "detailed route stopped at $pin, whose cell is not in the database: $message"
+  }
+  set again {}
+  set cells [list $inst]
+  if {$pin in $stopped_pins} {
+    set box [$inst getBBox]
+    set margin [ord::microns_to_dbu 2.0]
+    set x0 [expr {[$box xMin] - $margin}]
+    set y0 [expr {[$box yMin] - $margin}]
+    set x1 [expr {[$box xMax] + $margin}]
+    set y1 [expr {[$box yMax] + $margin}]
+    foreach other [$block getInsts] {
+      set other_box [$other getBBox]
+      if {[$other_box xMax] >= $x0 && [$other_box xMin] <= $x1 &&
+          [$other_box yMax] >= $y0 && [$other_box yMin] <= $y1} {
+        lappend cells $other
+      }
+    }
+  }
+  lappend stopped_pins $pin
+  foreach cell $cells {
+    set again [instance_nets $block $cell $again]
+  }
+  set rerouted 0
+  foreach name [dict keys $again] {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
+  }
+  puts "eco: route $attempt stopped at $pin without an access point; $rerouted more nets of [llength $cells] cells routed again"
 }
 set markers 0
 if {[file exists $reports.drc.rpt]} {

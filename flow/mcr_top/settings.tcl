@@ -60,6 +60,12 @@ set place_overflow 0.1
 set place_options {-max_phi_coef 1.02 -min_phi_coef 0.98 -keep_resize_below_overflow 0}
 set slvt_share_limit 0.35
 set setup_margin_ps 10
+# clk_core insertion at SS, the specification's limit, and the margin that the ECO keeps
+# below it against the difference between its extraction and the flat timing's
+set clock_insertion_limit_ps 600
+set clock_insertion_margin_ps 10
+# ECO: scan flops this close to a changed cell have their nets routed again
+set flop_reroute_radius_um 3.0
 
 # reports
 set cut_positions {0.25 0.5 0.58}

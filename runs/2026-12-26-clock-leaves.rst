@@ -1,0 +1,181 @@
+Clock leaves, fast-corner hold and the ECO's routing on the routed top
+======================================================================
+
+This record covers one working session on the second floorplan. Its build is a cache
+folder, linked by hand and not committed:
+
+* ``s8``: the second floorplan's routed top (``build/s6``, route stage, and its
+  extraction) with the partition of ``s7`` (views with the MAC arcs from the paths). The
+  top's ECO stage was run by hand, session by session, with the command lines of the make
+  rule in ``flow/top_backend.mk``, then ``flow/final.tcl`` and the rule's KLayout merge,
+  then ``signoff run`` on both levels with ``--record`` and the project's own scripts,
+  each make target with ``-o`` on the stage files so that no stage ran again. The
+  partition's layout is that of the second floorplan; its sign-off was run again in this
+  folder.
+
+Partition sign-off
+------------------
+
+::
+
+    SIGNOFF PASS mcr_port: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Setup +18.6 ps (SS), hold +5.7 ps (FF), 11.12 mW; the same figures as the recorded run of
+the second floorplan.
+
+``port_buffers`` with sign-off 1.6d
+-----------------------------------
+
+The electrical check was run again on s6p with the machine's sign-off, now version 1.6d
+(``signoff run signoff/mcr_top.toml --only electrical``). It flags the same 4,200 MAC
+ports, which meet only their partition's pin. The 'tool:' row stays, with
+``checks/port_buffers.tcl`` standing in.
+
+Clock arrival on the routed top
+-------------------------------
+
+A dump of the late ``clk_core`` arrival at every top-level clock pin of s6p at SS (the
+partitions by their models, the top on its extraction) placed the top's registers and
+latches between 520 ps and 631 ps. The latest were:
+
+* the seven lockup latches ``scan_lockup_*`` on ``clkbuf_leaf_92`` by the north pins,
+  630.9 ps;
+* the free list's registers on ``clkbuf_leaf_86`` to ``clkbuf_leaf_95``, about 608 ps;
+* the group-table macro ``macro[2]`` on ``clk_memory_leaf_18``, 612.8 ps, whose leaf is
+  fed over a long wire (the fast-corner hold miss at its address and enable pins).
+
+The partitions' clock pins arrive at 340 ps to 356 ps, and their registers 223 ps to
+241 ps behind the pin (the partition's clock report), so at most 598 ps. Flat timing had
+read 631.9 ps of insertion, the lockup latches.
+
+The ECO stage now has a ``clock_leaves`` repair: every leaf of the register tree and of
+the SRAMs whose latest sink arrives over 590 ps at SS (the specification's 600 ps less
+10 ps) is fed from its parent's input, one buffer earlier. On s6p it moved 14 leaves
+(the lockup latches' leaf, ten of the free list's and register block's, three SRAM
+leaves).
+
+ECO trials with slew and setup repair
+-------------------------------------
+
+The router's stop at a pin without an access point (DRT-1231) was met again, and the
+stage now takes the pin from the log (``utl::teeStringBegin``; the error itself carries
+only its number), removes the wires of that pin's cell and routes again:
+
+* Trial s8e, ``REPAIRS="port_skew design setup hold"``: 583 new or resized cells and 301
+  swapped to another threshold voltage, 1,497 nets routed again. The router stopped after
+  its third pass at ``port_column[3].u_column/_602_/SI``, as in the earlier trials; the
+  stage removed that cell's four nets and started again. Stopped by hand during the
+  second route for the trial below.
+* Trial s8 1, ``REPAIRS="port_skew clock_leaves design setup hold"``: 593 new or resized
+  cells, 334 swapped, 1,608 nets routed again. Repair read +3.5 ps of setup on the old
+  extraction (one endpoint, ``scan_out[0]``, left). The route stopped in its third pass
+  at ``u_ctrl/u_queue_credit/_1306_/SE``, then, with that cell's nets removed, at
+  ``port_column[3].u_column/_602_/SI``; with both removed it passed, and its passes read
+  19,200, 2,098, 1,692, 1,296, 1,277 and then 1,270 violations to the 64th pass (416
+  shorts, 317 end-of-line keep-out, 277 metal spacing, 188 cut spacing; spread along the
+  column band and the centre, new nets against kept ones and kept ones against each
+  other). The stage failed on them, as it should. Each route took about 25 minutes.
+
+Both failing pins belong to unchanged scan flops (SDFHx1) 0.8 um and 1.5 um from a
+changed cell, and both had an access point after ``pin_access`` in a dry run of the
+stage. The stage now routes again the nets of every scan flop within 3 um of a change
+ahead of the route (``flop_reroute_radius_um``); on the trial's changes that was 7,375
+nets of 2,747 flops, which was not routed. Slew and setup repair are left out of the
+chain: with them, three trials on this floorplan (537 violations with every net routed
+again, and now 1,270 with the changed nets) did not route clean.
+
+The chain: port registers, clock leaves and hold at both corners
+----------------------------------------------------------------
+
+The make rule's five sessions, each on the extraction of the one before:
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - changes
+     - nets routed again
+     - route passes
+     - after the session (its own timing)
+   * - func, SS: ``port_skew clock_leaves hold``
+     - 3 port registers moved, 14 leaves fed one level earlier, 1 hold buffer
+     - 32 (14 scan flops near a change)
+     - 262, 88, 87, 0
+     - setup -118.2 ps, hold at SS -10.9 ps (3 scan inputs, on the new clock wires)
+   * - func, FF: ``hold``
+     - 125 hold buffers (101 endpoints, worst -29.7 ps)
+     - 2,451 (1,160 scan flops)
+     - 4,877, 359, 230, 1, 0
+     - hold at FF +7.8 ps
+   * - shift, FF: ``hold``
+     - 2 hold buffers
+     - 80 (33 scan flops)
+     - 201, 3, 0
+     -
+   * - func, SS: ``hold``
+     - none (hold +19.1 ps)
+     - none; the routes are kept
+     -
+     - setup -118.1 ps
+   * - shift, SS: ``hold``
+     - none (hold +26.7 ps)
+     - none
+     -
+     -
+
+No route stopped at a pin without an access point. The fast-corner hold buffers also
+mended the three scan inputs that the first session's new clock wires had left at -10.9
+ps at SS, so the last two sessions changed nothing.
+
+Sign-off of s8
+--------------
+
+::
+
+    SIGNOFF PASS mcr_port: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN mcr_top (not signed off): 27 passed; open: slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - s6p
+     - s8
+   * - setup, func SS
+     - -118.2 ps, 277 endpoints
+     - -118.1 ps, 286 endpoints (7.2 ns in all)
+   * - output setup, ``scan_out[7]``
+     - -68.0 ps
+     - -64.9 ps (7 endpoints)
+   * - hold, func SS / TT / FF
+     - passes / -9.9 ps / -42.9 ps
+     - +19.1 ps / +21.1 ps / +7.8 ps
+   * - hold, shift SS / TT / FF
+     - passes / -9.9 ps / -42.9 ps
+     - +19.5 ps / +21.1 ps / +8.1 ps
+   * - clocks
+     - passes
+     - passes (port skew 6.8 ps at SS, clock slew 43.1 ps at TT)
+   * - slew at SS
+     - 878 pins
+     - 873 pins, 610 ps worst
+   * - ``port_buffers``
+     - 4,200 MAC ports ('tool:' row)
+     - the same
+
+DRC, LVS, routing, IR drop, power (224.4 mW), gate-level simulation (24 of 24) and the
+rest pass.
+
+Late clock leaves after the ECO
+-------------------------------
+
+The same dump on the first two sessions' database: the lockup latches' leaf now arrives
+at 594 ps, but the free list's and bank pair 2's leaves under ``clkbuf_6_16_0`` and
+``clkbuf_6_21_0`` read 597 ps to 617 ps. Their grandparents now drive the leaves that were
+moved onto them, and every other branch below them arrives later: ``clkbuf_6_16_0`` by
+37.7 ps, ``clkbuf_6_17_0`` by 35.7 ps, ``clkbuf_6_18_0`` and ``clkbuf_6_19_0`` by 28.4 ps.
+A leaf moved one level up is thus no fix where several share a grandparent; moving the
+late level-6 buffer itself, or the leaf to a nearer early branch of its own level, would
+add one load where this added up to six.
+
+``runs/mcr_top-final.png`` is now drawn from s8's GDS (``flow/gds_picture.py``, 800 px).

@@ -18,13 +18,15 @@ PASS and the top is routed with no violation, clean in DRC and LVS, within its I
 share and 24 of 24 gate-level runs. With the partition's timing views corrected at the MAC
 side and the MAC ports' shift budgets taken at the pin (build `s6m`, partition views of
 commit fc6433c, constraints of commit eec6f6c, `runs/2026-12-25-mac-model-eco.rst`), the
-top's hold at SS passes in both modes. An ECO that moves three port registers to a leaf at
-the mean arrival then closed port skew (build `s6p`, same record): the top's clocks check
-passes, and its sign-off stays OPEN on setup, fast-corner hold and slew, each listed in
-`signoff/pending`. These builds were made by
-several invocations of make and `signoff run`, not by one `make signoff` from a clean
-checkout. The requirements estimated the top at 19,000 cells; the specification plans
-31,000 logic cells from its unit table, and the top has 30,530.
+top's hold at SS passes in both modes. The top's ECO stage as it is now chained (build
+`s8`, `runs/2026-12-26-clock-leaves.rst`: port registers moved to the mean, 14 late clock
+leaves fed one level earlier, hold at SS and FF in both modes) routes clean, and on it the
+top's hold passes at every corner in both modes and its clocks check passes; its sign-off
+stays OPEN on setup at SS, one output's setup and slew, each listed in `signoff/pending`,
+and on the 'tool:' row for `port_buffers`. These builds were made by several invocations
+of make and `signoff run`, not by one `make signoff` from a clean checkout. The
+requirements estimated the top at 19,000 cells; the specification plans 31,000 logic
+cells from its unit table, and the top has 30,530.
 
 ## Targets and results
 
@@ -34,6 +36,10 @@ scripts and settings are those of commit 25293ec, with sign-off run on the pendi
 the commit that records it. "First pass" is `runs/2026-12-25-first-pass.rst`. "s6m" is
 the second floorplan's routed top with the partition views of commit fc6433c, finished and
 signed off by hand on the constraints of commit eec6f6c (`runs/2026-12-25-mac-model-eco.rst`).
+"s8" is the same routed top with the same partition after the ECO stage of the commit that
+adds `runs/2026-12-26-clock-leaves.rst`, run by hand session by session with the make
+rule's command lines, then finished and signed off with `--record` on that commit's
+constraints and pending list.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -46,22 +52,22 @@ signed off by hand on the constraints of commit eec6f6c (`runs/2026-12-25-mac-mo
 | partition outline and start utilization | 58%, at most 5,600 um2 | 64.37 x 84.24 um, 5,422 um2; 57.98% (61.68% routed) | second floorplan |
 | channels between partitions | 12 um | 11.66 um | second floorplan, own layout check |
 | top rows before the tree, every region | 45% | 37.1% worst (gap of bank pair 4), centre space 31.4% | second floorplan, own layout check |
-| partition sign-off | SIGNOFF PASS | PASS, 27 checks: setup +18.6 ps (SS), hold +5.7 ps (FF, shift), DRC and LVS clean | second floorplan |
+| partition sign-off | SIGNOFF PASS | PASS, 27 checks: setup +18.6 ps (SS), hold +5.7 ps (FF, shift), DRC and LVS clean | second floorplan; s8 (run again) |
 | partition power and IR drop | 1.0% drop | 11.12 mW, 0.20% | second floorplan |
-| top sign-off | SIGNOFF PASS | OPEN on slack, clocks and electrical (miss) | second floorplan; s6m |
+| top sign-off | SIGNOFF PASS | OPEN on slack (setup) and electrical (slew, and the 'tool:' row of `port_buffers`), 27 checks passed (miss) | s8 (s6m: also OPEN on clocks) |
 | top global route | no overflow at the platform's adjustment, or one argued from pin access | none, 25% on M2 to M5 and 0 on M6 and M7, where no pin lies | second floorplan, global stage |
-| top setup, global route and routed | 0 | -228.2 ps before repair, -30.0 ps after; -118.2 ps routed (SS, miss) | second floorplan |
-| top hold, routed | 0 | sign-off: passes at SS in both modes; -13.1 ps at TT and -43.0 ps at FF (55 endpoints, a group-table macro's address and a scan input; miss). Flat: +14.3 ps func SS, +5.1 ps shift SS, -43.0 ps func and shift FF (miss) | s6m, sign-off and flat timing (second floorplan: -87.8 ps func and -283.1 ps shift at SS at the MAC inputs) |
+| top setup, global route and routed | 0 | -228.2 ps before repair, -30.0 ps after; -118.2 ps routed; -118.1 ps after the ECO, and -64.9 ps at the output `scan_out[7]` (SS, miss) | second floorplan; s8 |
+| top hold, routed | 0 | sign-off: passes at every corner in both modes, +19.1 ps SS, +21.1 ps TT, +7.8 ps FF (func; +8.1 ps FF in shift). Flat: +19.1 ps func SS, +15.2 ps shift SS, -0.9 ps func FF (4 endpoints) and -32.5 ps shift FF (547 endpoints, the top's registers into the partitions, which sign-off's model does not carry; miss) | s8, sign-off and flat timing (s6m: -43.0 ps at FF; second floorplan: -87.8 ps func and -283.1 ps shift at SS) |
 | top detailed route, DRC, LVS | no violation | 0 violations after the router's 4 iterations and its later passes; DRC 0 markers; LVS clean | second floorplan |
 | top static IR drop | 2% | 1.31% | second floorplan |
-| slew | 320 ps | 878 pins over at SS, 610 ps worst on the write buses (miss) | second floorplan, s6m |
+| slew | 320 ps | 873 pins over at SS, 610 ps worst on the write buses (miss) | s8 (878 on the second floorplan) |
 | a buffer at every port | sign-off's `port_buffers` | 4,200 MAC ports flagged at the top, which meet only their partition's pin; each meets a buffer inside the partition (own `port_buffers` check passes; 'tool:' row) | s6m |
-| `clk_core` insertion, flat | 600 ps | 631.9 ps (SS, miss) | second floorplan, flat timing |
+| `clk_core` insertion, flat | 600 ps | 617.5 ps (SS, miss; 631.9 ps before the ECO fed the latest leaves one level earlier) | s8, flat timing |
 | insertion of the divided clocks, flat | 700 ps | `clk_mac` 619.7 to 636.5 ps, `clk_half` 582.6 ps (SS) | second floorplan, flat timing |
-| skew in a domain | 100 ps | flat `clk_core` 112.4 ps at SS and 84.7 ps at FF without the nine divider registers, as the specification takes it (569.7 ps with them; miss at SS); `clk_mac` 19.5 ps, `clk_half` 6.1 ps; partition alone 209 ps in sign-off with its divider | s6m, flat timing; partition sign-off |
-| skew between `clk_core` and a divided clock at crossings | 50 ps | `clk_mac` 38.9 ps (SS) and 31.0 ps (FF) in each partition; `clk_half` 41.7 ps and 34.8 ps (flat timing's pairs: 39.8 ps and 34.8 ps) | second floorplan, `make crossing-skew` and flat timing |
-| port registers from the mean arrival | 47 ps in sign-off | partition 36.2 ps; top passes after the ECO moved three registers (74.5 ps before, at `u_reset` and the two `clk_half` phase registers) | s6p (s6m before the ECO) |
-| clock slew | 60 ps | partition 44.8 ps, top 44.0 ps (TT) | second floorplan |
+| skew in a domain | 100 ps | flat `clk_core` 96.8 ps at SS and 83.3 ps at FF without the nine divider registers, as the specification takes it (112.4 ps at SS before the ECO); `clk_mac` 19.5 ps, `clk_half` 6.2 ps; partition alone 209 ps in sign-off with its divider | s8, flat timing; partition sign-off |
+| skew between `clk_core` and a divided clock at crossings | 50 ps | `clk_mac` 38.9 ps (SS) and 31.0 ps (FF) in each partition; `clk_half` 38.4 ps and 37.7 ps (flat timing's pairs) | s8, `make crossing-skew` and flat timing |
+| port registers from the mean arrival | 47 ps in sign-off | partition 36.2 ps; top 6.8 ps at SS after the ECO moved three registers (74.5 ps before, at `u_reset` and the two `clk_half` phase registers) | s8 (s6m before the ECO) |
+| clock slew | 60 ps | partition 44.8 ps, top 43.1 ps (TT) | second floorplan; s8 |
 | top scan chains | 8, through partition k | 8 chains of 4,743 or 4,744 flops pass the shift simulation of the final netlist; 10 top flops (the `clk_half` divider and the partitions' reset registers) stay off the chains | second floorplan, `make scan-test-mcr_top` |
 | SLVT share | 35% | 0% partition, 1.5% top (606 cells), 0.3% of the whole design | second floorplan, own layout check |
 | line and branch coverage | 90% | 99.7% and 99.6% in the partition; passes at the top | second floorplan |
@@ -142,6 +148,10 @@ Closed:
   34.8 ps), by the per-partition report of `make crossing-skew`.
 * Hand-off views (`make handoff`), the MAC pin order (`doc/mac_pins.rst`, compared in
   `make signoff`) and the integration notes (`doc/integration.rst`).
+* Hold at the top in sign-off at every corner and in both modes, and the top's clocks
+  check (port skew 6.8 ps, clock slew 43.1 ps): the ECO stage moves the port registers and
+  the late clock leaves, and repairs hold at SS and FF in both modes (s8). Flat
+  `clk_core` skew without the divider registers is 96.8 ps at SS (limit 100 ps).
 * Hold at the partitions' MAC inputs at the top: the partition's model now takes its MAC
   arcs from the partition's own paths, counted from the `mac_clk` pin, and the MAC ports
   keep their shift budgets against the forwarded scan clock at the pin. Sign-off's 2,096
@@ -150,21 +160,23 @@ Closed:
 
 Open:
 
-* The top's setup misses by 118.2 ps at SS on the longest crossings of the strip, and
-  `scan_out[7]` by 68.6 ps. The top now has an ECO stage (`make eco-mcr_top`: port-register
-  skew, slew, setup and hold on the routed database at SS), but on the second floorplan its
-  detailed route stopped twice at a pin without access (DRT-1231) and, routing every net
-  again, ended with 537 violations in the centre. In the chain it now moves the port
-  registers and repairs hold only, which routed clean; slew and setup repair stay out.
-* Hold at the top at TT and FF: 55 endpoints at FF, most of them a group-table macro whose
-  clock leaf is fed over a long wire, which the ECO's SS session does not reach.
-* Slew over 320 ps at 878 pins at SS on the write buses, whose repeaters were sized on
-  global-route parasitics. A slew margin at global route left the repair unfinished after
-  32 minutes and was withdrawn.
-* `clk_core` reads 631.9 ps of flat insertion (limit 600 ps). The trunk is balanced on
-  placement parasitics, not on its routed ones. (Port skew is closed by the ECO stage.)
-* Domain skew of `clk_core`, flat, without the divider registers: 112.4 ps at SS (limit
-  100 ps). Sign-off's partition figure counts the divider (209 ps).
+* The top's setup misses by 118.1 ps at SS on the longest crossings of the strip (an
+  SDFHx1 output into 27 fF and an INVx1 with eight loads, repeaters sized on global-route
+  parasitics that read about 90 ps faster than the extraction), and `scan_out[7]` by
+  64.9 ps. The ECO stage's slew and setup repair did not route clean in three trials on
+  the second floorplan (537 violations with every net routed again; 1,270 with only the
+  changed nets, after the router's stops at pins without access were handled), so the
+  chain moves the port registers and the late clock leaves and repairs hold only.
+* Slew over 320 ps at 873 pins at SS on the write buses, for the same reason. A slew
+  margin at global route left the repair unfinished after 32 minutes and was withdrawn.
+* `clk_core` reads 617.5 ps of flat insertion (limit 600 ps). Feeding the 14 latest
+  leaves one level earlier took the lockup latches from 631.9 ps to 594 ps, but loaded
+  their grandparents, whose other branches then arrived up to 38 ps later. The trunk is
+  not on a non-default rule and not balanced on its routed parasitics.
+* Flat hold at FF: -0.9 ps at 4 endpoints in func, and -32.5 ps at 547 endpoints in shift
+  (the top's registers into the partitions, whose shift clock path the partition's timing
+  model does not carry, so sign-off and the ECO do not see them).
 * Sign-off's `port_buffers` at the top counts the MAC ports, which meet a buffer inside the
-  partitions; a 'tool:' row, with `checks/port_buffers.tcl` standing in.
+  partitions; a 'tool:' row (tried again with sign-off 1.6d), with
+  `checks/port_buffers.tcl` standing in.
 * No whole `make signoff` from a clean checkout has been run on the second floorplan.
