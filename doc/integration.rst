@@ -159,18 +159,18 @@ chip must balance the fabric's registers against that arrival, which lies behind
      - same
    * - top's ``clk_core`` pin
      - mean arrival at the top's ``clk_core`` port registers
-     - 517.6 ps
-     - 307.0 ps
-     - second-floorplan build, sign-off's port skew item
+     - 520.2 ps
+     - 308.7 ps
+     - s8 build (second-floorplan layout after the top's ECO), sign-off's port skew item
    * - top's ``clk_core`` pin
      - latest ``clk_core`` register, flat (limit 600 ps)
-     - 631.9 ps
-     - 388.8 ps
-     - second-floorplan build, flat timing
+     - 617.5 ps
+     - 388.1 ps
+     - s8 build, flat timing
    * - top's ``clk_core`` pin
      - latest ``clk_mac`` register of each partition, flat (limit 700 ps)
-     - 619.7 to 636.5 ps
-     - 393.5 to 408.9 ps
+     - 619.2 to 636.3 ps
+     - 392.9 to 408.6 ps
      - same
    * - top's ``clk_core`` pin
      - ``pN_mac_clk`` for each ``N``, ``func`` (``clk_mac_N``)

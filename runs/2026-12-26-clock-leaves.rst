@@ -179,3 +179,60 @@ late level-6 buffer itself, or the leaf to a nearer early branch of its own leve
 add one load where this added up to six.
 
 ``runs/mcr_top-final.png`` is now drawn from s8's GDS (``flow/gds_picture.py``, 800 px).
+
+Own scripts on s8
+-----------------
+
+Run as the make targets of ``signoff-scripts`` one by one, with ``OWN_THREADS=2``:
+
+* ``signoff-own``: FAIL in ``flat_timing`` alone. Four-state runs, layout targets, size
+  and ``port_buffers`` (4,200 MAC ports, each on a buffer inside its partition) pass.
+  Flat timing::
+
+      func slow: setup WNS -118.1 ps, TNS -8095.3 ps, 300 endpoints failing
+      func slow: hold WNS 19.1 ps, TNS 0.0 ps, 0 endpoints failing
+      func slow: clk_core 33666 registers, insertion 617.5 ps, skew 96.8 ps
+      func fast: hold WNS -0.9 ps, TNS -2.4 ps, 4 endpoints failing
+      func fast: clk_core 33666 registers, insertion 388.1 ps, skew 83.3 ps
+      shift slow: hold WNS 15.2 ps, TNS 0.0 ps, 0 endpoints failing
+      shift fast: hold WNS -32.5 ps, TNS -9334.8 ps, 547 endpoints failing
+      flat_timing: FAIL, 4 failures (extracted parasitics)
+
+  On s6m it read insertion 631.9 ps, skew 112.4 ps (SS), hold -43.0 ps at FF in func (96
+  endpoints) and in shift (601). Domain skew now passes; insertion, setup and fast-corner
+  hold do not.
+* ``checks-broken``: every check fails on its case.
+* Scan shift: the partition's chain and the top's 8 chains (4,743 or 4,744 flops) pass,
+  and both fail on their cases.
+* ``crossing-skew``: PASS; its broken case fails::
+
+      row      clocks                      SS ps    FF ps  limit ps  pair
+      u_port0  clk_core u_port0_clk_mac     38.9     31.0        50  u_port0/u_rx_mac/_735_ to u_port0/u_rx_gearbox/_2697_ (SS)
+      u_port7  clk_core u_port7_clk_mac     38.9     31.0        50  u_port7/u_rx_mac/_735_ to u_port7/u_rx_gearbox/_2697_ (SS)
+      mcr_top  clk_core clk_half            40.3     38.7        50  u_ctrl/u_axi/_529_ to u_ctrl/u_regs/_8763_ (SS)
+      crossing_skew: PASS
+
+* ``mac-pins-check`` matches ``doc/mac_pins.rst``; its moved pin fails.
+* ``handoff`` and its read-back pass (top models: clock insertion 635.0 ps SS and 399.9 ps
+  FF in ``func``, 670.8 ps and 419.2 ps in ``shift``); the damaged views fail.
+* ``shift-reset-mcr_top``: 8 of 8 partitions held in reset; the chained case fails.
+* ``buffer-fault-test`` (R10): passes, and fails with the transmit check off.
+
+The loop ended ``signoff-scripts: failed in: signoff-own``, for flat timing alone.
+
+A sizing trial
+--------------
+
+A session on s8's ECO database with ``repair_timing -setup -skip_buffering
+-skip_gate_cloning`` alone (resizing and threshold-voltage swaps, no new buffers), to see
+how far setup closes without new cells in the column band, stopped one minute in with
+RSZ-0074: the resizer found no tree in the global routes for one net
+(``port_column[1].u_column/_211_``), which earlier ECO sessions had routed again. The
+option was not kept in the stage.
+
+Not run in this record
+----------------------
+
+A whole ``make signoff`` from a clean checkout; a trunk on a non-default rule or balanced
+on its routed parasitics; a shift-mode timing model of the partition, which the top
+would need to see the 547 shift-mode hold misses into the partitions.

@@ -65,7 +65,7 @@ constraints and pending list.
 | `clk_core` insertion, flat | 600 ps | 617.5 ps (SS, miss; 631.9 ps before the ECO fed the latest leaves one level earlier) | s8, flat timing |
 | insertion of the divided clocks, flat | 700 ps | `clk_mac` 619.7 to 636.5 ps, `clk_half` 582.6 ps (SS) | second floorplan, flat timing |
 | skew in a domain | 100 ps | flat `clk_core` 96.8 ps at SS and 83.3 ps at FF without the nine divider registers, as the specification takes it (112.4 ps at SS before the ECO); `clk_mac` 19.5 ps, `clk_half` 6.2 ps; partition alone 209 ps in sign-off with its divider | s8, flat timing; partition sign-off |
-| skew between `clk_core` and a divided clock at crossings | 50 ps | `clk_mac` 38.9 ps (SS) and 31.0 ps (FF) in each partition; `clk_half` 38.4 ps and 37.7 ps (flat timing's pairs) | s8, `make crossing-skew` and flat timing |
+| skew between `clk_core` and a divided clock at crossings | 50 ps | `clk_mac` 38.9 ps (SS) and 31.0 ps (FF) in each partition; `clk_half` 40.3 ps and 38.7 ps (flat timing's pairs: 38.4 ps and 37.7 ps) | s8, `make crossing-skew` and flat timing |
 | port registers from the mean arrival | 47 ps in sign-off | partition 36.2 ps; top 6.8 ps at SS after the ECO moved three registers (74.5 ps before, at `u_reset` and the two `clk_half` phase registers) | s8 (s6m before the ECO) |
 | clock slew | 60 ps | partition 44.8 ps, top 43.1 ps (TT) | second floorplan; s8 |
 | top scan chains | 8, through partition k | 8 chains of 4,743 or 4,744 flops pass the shift simulation of the final netlist; 10 top flops (the `clk_half` divider and the partitions' reset registers) stay off the chains | second floorplan, `make scan-test-mcr_top` |
@@ -144,8 +144,8 @@ Closed:
   at about twice the requirements' estimate, not the size target, so they no longer stand
   as an item.
 * Crossing skew between `clk_core` and each divided clock, within 50 ps at SS and FF in
-  every partition (38.9 ps and 31.0 ps) and at the top's `clk_half` crossings (41.7 ps and
-  34.8 ps), by the per-partition report of `make crossing-skew`.
+  every partition (38.9 ps and 31.0 ps) and at the top's `clk_half` crossings (40.3 ps and
+  38.7 ps in s8), by the per-partition report of `make crossing-skew`.
 * Hand-off views (`make handoff`), the MAC pin order (`doc/mac_pins.rst`, compared in
   `make signoff`) and the integration notes (`doc/integration.rst`).
 * Hold at the top in sign-off at every corner and in both modes, and the top's clocks
