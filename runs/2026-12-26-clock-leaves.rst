@@ -230,6 +230,21 @@ RSZ-0074: the resizer found no tree in the global routes for one net
 (``port_column[1].u_column/_211_``), which earlier ECO sessions had routed again. The
 option was not kept in the stage.
 
+A branch trial
+--------------
+
+The dump above suggested moving a late level-6 buffer instead of its late leaves, so as
+to add one load where the leaf moves added up to six. A trial copy of the stage (not
+kept) did that on s8's ECO database for every level-6 buffer with at least half of its
+leaves over 590 ps: ``clkbuf_6_16_0`` (8 of 8 leaves late), ``clkbuf_6_17_0`` (9 of 9) and
+``clkbuf_6_21_0`` (8 of 8) were fed one level earlier, and ``clkbuf_leaf_92`` and two
+SRAM leaves once more. It routed clean (111, 40, 1, 1, 0 violations), and the dump of its
+extraction read the top's latest register at 616.1 ps (617.2 ps before): the free list's
+leaf ``clkbuf_leaf_81`` under ``clkbuf_6_21_0`` went from 610.5 ps to 616.1 ps, because
+the longer wire from the higher buffer ate the buffer delay that was skipped. Hold at SS
+fell from +19.1 ps to +5.8 ps. Moving branches of the routed tree does not bring the
+insertion under 600 ps; the tree itself has to be built for its routed parasitics.
+
 Not run in this record
 ----------------------
 
