@@ -42,3 +42,5 @@ date,level,stage,build,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_a
 2026-12-26,mcr_top,eco,s8 (port_skew clock_leaves hold at SS; hold at FF and SS in both modes),-118.1,,19.1,,0,,,2026-12-26-clock-leaves.rst (every route clean)
 2026-12-26,mcr_port,signoff,s8 (second floorplan partition; run again),18.6,,5.7,,0,3149.4,,2026-12-26-clock-leaves.rst (SIGNOFF PASS)
 2026-12-26,mcr_top,signoff,s8 (second floorplan layout after the ECO chain),-118.1,,7.8,,0,5847.1,,2026-12-26-clock-leaves.rst (SIGNOFF OPEN)
+2026-12-26,mcr_top,eco,s8x (s8 ECO database; setup by sizing alone),,,,,,,,2026-12-26-clock-leaves.rst (stopped at once with RSZ-0074)
+2026-12-26,mcr_top,eco,s8y (s8 ECO database; late level-6 clock buffers fed one level earlier),-118.3,,5.8,,0,,,2026-12-26-clock-leaves.rst (routed clean; latest top register 616.1 ps)
