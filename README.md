@@ -61,9 +61,9 @@ constraints and pending list.
 | top detailed route, DRC, LVS | no violation | 0 violations after the router's 4 iterations and its later passes; DRC 0 markers; LVS clean | second floorplan |
 | top static IR drop | 2% | 1.31% | second floorplan |
 | slew | 320 ps | 873 pins over at SS, 610 ps worst on the write buses (miss) | s8 (878 on the second floorplan) |
-| a buffer at every port | sign-off's `port_buffers` | 4,200 MAC ports flagged at the top, which meet only their partition's pin; each meets a buffer inside the partition (own `port_buffers` check passes; 'tool:' row) | s6m |
+| a buffer at every port | sign-off's `port_buffers` | 4,200 MAC ports flagged at the top, which meet only their partition's pin; each meets a buffer inside the partition (own `port_buffers` check passes; 'tool:' row, the same with sign-off 1.6d) | s6m; s8 |
 | `clk_core` insertion, flat | 600 ps | 617.5 ps (SS, miss; 631.9 ps before the ECO fed the latest leaves one level earlier) | s8, flat timing |
-| insertion of the divided clocks, flat | 700 ps | `clk_mac` 619.7 to 636.5 ps, `clk_half` 582.6 ps (SS) | second floorplan, flat timing |
+| insertion of the divided clocks, flat | 700 ps | `clk_mac` 619.2 to 636.3 ps, `clk_half` 582.2 ps (SS) | s8, flat timing |
 | skew in a domain | 100 ps | flat `clk_core` 96.8 ps at SS and 83.3 ps at FF without the nine divider registers, as the specification takes it (112.4 ps at SS before the ECO); `clk_mac` 19.5 ps, `clk_half` 6.2 ps; partition alone 209 ps in sign-off with its divider | s8, flat timing; partition sign-off |
 | skew between `clk_core` and a divided clock at crossings | 50 ps | `clk_mac` 38.9 ps (SS) and 31.0 ps (FF) in each partition; `clk_half` 40.3 ps and 38.7 ps (flat timing's pairs: 38.4 ps and 37.7 ps) | s8, `make crossing-skew` and flat timing |
 | port registers from the mean arrival | 47 ps in sign-off | partition 36.2 ps; top 6.8 ps at SS after the ECO moved three registers (74.5 ps before, at `u_reset` and the two `clk_half` phase registers) | s8 (s6m before the ECO) |
