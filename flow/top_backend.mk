@@ -40,7 +40,7 @@ $(top)/route.done: $(top)/global.done FORCE
 # with slew and setup changed 161 cells, routed 2,813 nets again and ended with none (run
 # records: MAC arcs from the paths; clock leaves; layer capacitance).
 $(top)/eco.done: $(top)/route.done FORCE
-	$(call stage,mcr_top,eco,$< flow/mcr_top/eco.tcl flow/mcr_top/slow_nets.tcl flow/clock_arrival.tcl $(top_inputs) constraints/mcr_top_shift.sdc,$(top)/eco.odb,\
+	$(call stage,mcr_top,eco,$< flow/mcr_top/eco.tcl flow/mcr_top/eco_common.tcl flow/mcr_top/eco_route.tcl flow/mcr_top/slow_nets.tcl flow/clock_arrival.tcl $(top_inputs) constraints/mcr_top_shift.sdc,$(top)/eco.odb,\
 	  MODE=func CORNER=slow REPAIRS="port_skew clock_leaves design setup hold" SPEF=$(top)/route.odb.spef \
 	    $(call openroad,mcr_top,mcr_top/eco.tcl,$(top)/route.odb,$(top)/eco_func_slow.odb) && \
 	  MODE=func CORNER=fast REPAIRS="hold" SPEF=$(top)/eco_func_slow.odb.spef \

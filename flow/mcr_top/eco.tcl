@@ -4,6 +4,8 @@
 #   clock_leaves  a clk_core leaf whose sinks arrive late fed one level earlier
 #   design     slew and capacitance
 #   setup      setup
+#   late_nets  on the failing setup paths, loads behind long wires fed by a buffer midway
+#              (flow/mcr_top/slow_nets.tcl); for sessions after the first
 #   slow_nets  nets whose extracted slew the repairs leave near the limit: a stronger driver or
 #              a buffer midway (flow/mcr_top/slow_nets.tcl). Not in the make rule's chain: in
 #              its one trial (x1, E2) the session's route stayed at 368 violations.
@@ -23,37 +25,13 @@ set_dont_use {SDFHx1_ASAP7_75t_L SDFHx1_ASAP7_75t_SL}
 set reports [file rootname $::env(OUTPUT)]
 set repairs $::env(REPAIRS)
 foreach repair $repairs {
-  if {$repair ni {port_skew clock_leaves design setup slow_nets hold}} {
+  if {$repair ni {port_skew clock_leaves design setup late_nets slow_nets hold}} {
     error "unknown repair $repair"
   }
 }
 puts "eco: $::env(MODE) at the $::env(CORNER) corner: $repairs"
 
-proc report_state {when} {
-  puts "eco $when:"
-  report_worst_slack -max
-  report_tns -max
-  report_worst_slack -min
-  report_tns -min
-  report_check_types -max_slew -max_capacitance -violators
-}
-
-# a cell or net by its name, with or without the escapes of its hierarchy
-proc find_instance {block name} {
-  foreach form [list $name [string map {\\ ""} $name] [string map {[ \\[ ] \\]} $name]] {
-    set inst [$block findInst $form]
-    if {$inst ne "NULL"} break
-  }
-  return $inst
-}
-proc find_net {block name} {
-  foreach form [list $name [string map {\\ ""} $name] [string map {[ \\[ ] \\]} $name]] {
-    set net [$block findNet $form]
-    if {$net ne "NULL"} break
-  }
-  return $net
-}
-
+source flow/mcr_top/eco_common.tcl
 source flow/mcr_top/slow_nets.tcl
 
 read_spef $::env(SPEF)
@@ -270,13 +248,24 @@ if {"design" in $repairs} {
   repair_design -max_wire_length $max_wire_length -slew_margin 10 -cap_margin 10
 }
 if {"setup" in $repairs} {
-  repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
-  # Setup repair buffers and resizes after the slew repair: on one run (s9h) it put two
-  # buffers on a lane's net that then read 331.7 ps against the 320 ps limit, so slew and
-  # capacitance are repaired again on what it left.
-  if {"design" in $repairs} {
-    repair_design -max_wire_length $max_wire_length -slew_margin 10 -cap_margin 10
-  }
+  # Sizing alone: no pin swap, clone or buffer, so that the session makes no net without a
+  # global route to match it or without an extracted wire. The repairs build a net's tree from
+  # its global route, which for a net changed in the session is stale or incomplete until the
+  # session's incremental route: on x1's third session (E1c) setup repair stopped twice with
+  # RSZ-0074 ("found route to 1 pins, expected 2"), at a net whose load pins it had swapped
+  # (u_ctrl/u_waiting/_0843_) and, without pin swaps, at the net of a buffer that it had just
+  # inserted (bank_column[0].u_lane/net31207). The setup repairs of x1's sessions E1 and E1b
+  # inserted no buffer either (sizes, threshold voltages, three and five pin swaps, two clones).
+  # Setup that sizing cannot mend on long wires is left to late_nets.
+  repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 \
+    -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
+  # With buffers, setup repair once put two on a lane's net that then read 331.7 ps against
+  # the 320 ps limit (s9h), and slew was repaired a second time after it. Sizing alone makes
+  # no such net, and that second slew repair stopped with RSZ-0074 on x1's E1c (at
+  # u_ctrl/u_waiting/_0843_, after sizing had changed three cells), so it is gone.
+}
+if {"late_nets" in $repairs} {
+  split_late_nets $block [file rootname [file tail [file rootname $::env(OUTPUT)]]]
 }
 if {"slow_nets" in $repairs} {
   split_slow_nets $block [file rootname [file tail [file rootname $::env(OUTPUT)]]]
@@ -388,144 +377,105 @@ filler_placement $fillers
 check_placement -verbose
 global_connect
 
+
 # With no cell changed and no wire removed, the routes stand as they are and the router does
 # not run.
-set unchanged [expr {[llength $changed] + [llength $swapped] == 0 && $rerouted == 0}]
-if {$unchanged} {
+# (A script that openroad runs may not return, so the route is the other branch.)
+if {[llength $changed] + [llength $swapped] == 0 && $rerouted == 0} {
   puts "eco: nothing changed; every route is kept"
   file delete $reports.drc.rpt
+  finish_session $block $reports 0
 } else {
-  # access points for the new, resized and swapped cells
-  pin_access
-}
 
-# The router can stop at a pin without an access point (DRT-1231) on a net whose wires
-# were kept: the wires of that pin's cell are then removed too and the route runs again, up
-# to eight times. A pin named a second time has every cell within 2 um of it routed again.
-proc instance_nets {block inst touched} {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
-      dict set touched [$net getName] 1
+  # The nets of a cell, clock nets aside
+  proc instance_nets {block inst touched} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
+        dict set touched [$net getName] 1
+      }
     }
+    return $touched
   }
-  return $touched
-}
-# Each route runs until it ends or stops at a pin without an access point.
-proc route_until_done {block reports} {
+
+  # One step of flow/mcr_top/eco_route.tcl in a process of its own (that script says why), on
+  # this session's mode and corner and at its thread count
+  proc eco_step {step input destroy} {
+    global reports
+    set handle [open $reports.destroy.txt w]
+    puts $handle [join $destroy \n]
+    close $handle
+    exec env ECO_STEP=$step ECO_INPUT=$input ECO_DESTROY=$reports.destroy.txt \
+      ECO_ROUTED=$reports.routed.odb ECO_REPORTS=$reports \
+      openroad -no_init -no_splash -threads [ord::thread_count] -exit flow/mcr_top/eco_route.tcl \
+      >@ stdout 2>@ stderr
+  }
+
+  # The edited database, whose touched nets have a global route and no wires, is routed in a
+  # new process. The router can stop at a pin without an access point (DRT-1231) on a net whose
+  # wires were kept: the route then runs again from the same database with the wires of that
+  # pin's cell removed too, up to eight times, and a pin named a second time has every cell
+  # within 2 um of it routed again. Violations that the router leaves between a net that it
+  # routed again and one whose wires it kept do not clear in later iterations (full11's first
+  # session: 410 violations for 58 iterations, most of them shorts on M2 in the column band): the
+  # nets that the report names then have their wires removed and are routed again from the
+  # routed database, up to three rounds.
+  write_db $reports.edit.odb
+  set base $reports.edit.odb
+  set destroy {}
   set stopped_pins {}
-  for {set attempt 1} {1} {incr attempt} {
-    file delete $reports.drc.rpt
-    # the error carries only its number; the pin is in the log, which is copied to a string
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $reports.drc.rpt -verbose 1} message]
-    set log [utl::teeStringEnd]
-    if {!$failed} {
-      return
-    }
-    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $log -> pin] || $attempt == 8} {
-      error "detailed route stopped: $message"
-    }
-    set inst [find_instance $block [join [lrange [split $pin /] 0 end-1] /]]
-    if {$inst eq "NULL"} {
-      error "detailed route stopped at $pin, whose cell is not in the database: $message"
-    }
-    set again {}
-    set cells [list $inst]
-    if {$pin in $stopped_pins} {
-      set box [$inst getBBox]
-      set margin [ord::microns_to_dbu 2.0]
-      set x0 [expr {[$box xMin] - $margin}]
-      set y0 [expr {[$box yMin] - $margin}]
-      set x1 [expr {[$box xMax] + $margin}]
-      set y1 [expr {[$box yMax] + $margin}]
-      foreach other [$block getInsts] {
-        set other_box [$other getBBox]
-        if {[$other_box xMax] >= $x0 && [$other_box xMin] <= $x1 &&
-            [$other_box yMax] >= $y0 && [$other_box yMin] <= $y1} {
-          lappend cells $other
+  set round 0
+  set stops 0
+  while {1} {
+    eco_step route $base $destroy
+    if {[file exists $reports.stop]} {
+      set handle [open $reports.stop]
+      set pin [string trim [read $handle]]
+      close $handle
+      incr stops
+      if {$stops >= 8} {
+        error "detailed route stopped $stops times at a pin without an access point, the last at $pin"
+      }
+      set inst [find_instance $block [join [lrange [split $pin /] 0 end-1] /]]
+      if {$inst eq "NULL"} {
+        error "detailed route stopped at $pin, whose cell is not in the database"
+      }
+      set cells [list $inst]
+      if {$pin in $stopped_pins} {
+        set box [$inst getBBox]
+        set margin [ord::microns_to_dbu 2.0]
+        set x0 [expr {[$box xMin] - $margin}]
+        set y0 [expr {[$box yMin] - $margin}]
+        set x1 [expr {[$box xMax] + $margin}]
+        set y1 [expr {[$box yMax] + $margin}]
+        foreach other [$block getInsts] {
+          set other_box [$other getBBox]
+          if {[$other_box xMax] >= $x0 && [$other_box xMin] <= $x1 &&
+              [$other_box yMax] >= $y0 && [$other_box yMin] <= $y1} {
+            lappend cells $other
+          }
         }
       }
-    }
-    lappend stopped_pins $pin
-    foreach cell $cells {
-      set again [instance_nets $block $cell $again]
-    }
-    set rerouted [destroy_wires $block [dict keys $again]]
-    puts "eco: route $attempt stopped at $pin without an access point; $rerouted more nets of [llength $cells] cells routed again"
-  }
-}
-
-# the database keeps the escaped brackets of the flattened names
-# Removes the wires of the named nets and returns how many had wires
-proc destroy_wires {block names} {
-  set count 0
-  foreach name $names {
-    set net [find_net $block $name]
-    if {$net eq "NULL"} {
-      error "no net $name in the database"
-    }
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr count
-    }
-  }
-  return $count
-}
-
-# violations in the router's report, and the signal nets that they name
-proc report_violations {file} {
-  if {![file exists $file]} {
-    return [list 0 {}]
-  }
-  set handle [open $file]
-  set text [read $handle]
-  close $handle
-  set nets {}
-  foreach {-> sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
-    foreach source [regexp -all -inline {\S+} $sources] {
-      if {[regexp {^net:(.+)$} $source -> name] && $name ni {VDD VSS}} {
-        dict set nets $name 1
+      lappend stopped_pins $pin
+      set again {}
+      foreach name $destroy {
+        dict set again $name 1
       }
+      foreach cell $cells {
+        set again [instance_nets $block $cell $again]
+      }
+      set destroy [dict keys $again]
+      puts "eco: route stopped at $pin without an access point; it runs again with the wires of [llength $cells] cells' nets removed ([llength $destroy] nets listed)"
+      continue
     }
-  }
-  return [list [regexp -all -line {^violation type} $text] [dict keys $nets]]
-}
-
-# Violations that the router leaves between a net that it routed again and one whose wires
-# it kept do not clear in later iterations: one session stopped at 410 violations for 58
-# iterations, most of them shorts on M2 in the column band. The nets that the report names
-# then have their wires removed and the route runs again, up to three times.
-if {!$unchanged} {
-  route_until_done $block $reports
-  for {set round 1} {$round <= 3} {incr round} {
     lassign [report_violations $reports.drc.rpt] markers nets
-    if {!$markers} break
-    set rerouted [destroy_wires $block $nets]
-    puts "eco: $markers violations left; round $round routes $rerouted nets that they name again"
-    route_until_done $block $reports
+    if {!$markers || $round == 3} break
+    incr round
+    file rename -force $reports.routed.odb $reports.round.odb
+    set base $reports.round.odb
+    set destroy $nets
+    puts "eco: $markers violations left; round $round routes [llength $nets] nets that they name again"
   }
+  eco_step finish $reports.routed.odb {}
+  file delete $reports.edit.odb $reports.round.odb $reports.routed.odb
 }
-set markers 0
-if {[file exists $reports.drc.rpt]} {
-  set handle [open $reports.drc.rpt]
-  set markers [regexp -all -line {^violation type} [read $handle]]
-  close $handle
-}
-puts "detailed route: $markers violations"
-set antenna_nets [check_antennas -report_file $reports.antenna.rpt]
-puts "antenna: $antenna_nets nets in violation"
-
-global_connect
-write_db $::env(OUTPUT)
-if {$markers || $antenna_nets} {
-  error "the ECO left $markers routing violations and $antenna_nets antenna violations"
-}
-
-# Parasitics of the new database for the next session, extracted after it is written,
-# because extraction drops the router's patches.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $reports.spef
-read_spef $reports.spef
-report_state after

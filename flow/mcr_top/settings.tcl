@@ -78,6 +78,10 @@ set clock_leaves_per_feed 2
 # ECO: a net whose extracted slew is within this share of the limit after repair_design gets
 # a stronger driver or a buffer midway (flow/mcr_top/slow_nets.tcl)
 set slew_split_margin_pct 5
+# ECO: on the worst setup paths (this many, one an endpoint), a load whose wire delay from its
+# driver exceeds the bound gets a buffer midway (flow/mcr_top/slow_nets.tcl)
+set late_net_paths 20
+set late_net_wire_ps 40
 # ECO: scan flops this close to a changed cell have their nets routed again
 set flop_reroute_radius_um 3.0
 

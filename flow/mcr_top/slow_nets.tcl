@@ -75,3 +75,76 @@ proc split_slow_nets {block prefix} {
   puts "slew: [dict size $nets] nets within $::slew_split_margin_pct% of the limit after repair_design, $resized drivers resized, $split nets split"
 }
 
+
+# Setup that the repairs cannot mend on long routed wires. Their rebuffering builds a net's
+# tree from its global route, and on x1's sessions after the first it failed on the lanes'
+# drivers (RSZ-0075) or stopped on nets that an earlier session had changed (RSZ-0074), while
+# the worst path (bank_column[0]'s lane to port_column[7], -21.1 ps) spent 84.8 ps on one net's
+# wire behind a BUFx16f (45.8 fF, 253.9 ps of slew at its load). On the failing setup paths,
+# each load whose wire delay from its driver exceeds late_net_wire_ps gets a BUFx16f (SLVT)
+# midway between the driver and the loads so found on that net, which then drives them alone.
+proc split_late_nets {block prefix} {
+  sta::redirect_string_begin
+  report_checks -path_delay max -group_path_count $::late_net_paths -endpoint_path_count 1 \
+    -slack_max 0 -fields {slew input_pins} -digits 1
+  set text [sta::redirect_string_end]
+  # input pins of the paths: slew, delay, time, edge, pin and cell
+  set late {}
+  foreach line [split $text \n] {
+    if {![regexp {^\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+[\^v]\s+(\S+)\s+\((\S+)\)\s*$} $line -> slew delay time pin cell]} continue
+    if {$delay <= $::late_net_wire_ps} continue
+    set inst [find_instance $block [join [lrange [split $pin /] 0 end-1] /]]
+    if {$inst eq "NULL"} continue
+    set iterm [$inst findITerm [lindex [split $pin /] end]]
+    # an output pin's line has the same three figures, its delay the cell's
+    if {$iterm eq "NULL" || [$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+    dict lappend late [$net getName] [list $iterm $pin $delay]
+  }
+  set split 0
+  dict for {name entries} $late {
+    set net [find_net $block $name]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    # nets driven by a port, a macro or a partition are left to the report
+    if {$driver eq "" || [[[$driver getInst] getMaster] getType] ne "CORE"} continue
+    lassign [$driver getAvgXY] ok x0 y0
+    set xs 0
+    set ys 0
+    set pins {}
+    set iterms {}
+    foreach entry [lsort -unique -index 1 $entries] {
+      lassign $entry iterm pin delay
+      lassign [$iterm getAvgXY] ok x y
+      set xs [expr {$xs + $x}]
+      set ys [expr {$ys + $y}]
+      # the database's name, whose brackets are escaped as the timer's patterns need
+      set load [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {[llength $load] != 1} {
+        error "late: no single pin $pin in the timer"
+      }
+      lappend pins $load
+      lappend iterms $iterm
+    }
+    set x [ord::dbu_to_microns [expr {($x0 + $xs / [llength $pins]) / 2}]]
+    set y [ord::dbu_to_microns [expr {($y0 + $ys / [llength $pins]) / 2}]]
+    incr split
+    insert_buffer -load_pins $pins \
+      -buffer_cell [get_lib_cells */BUFx16f_ASAP7_75t_SL] -location [list $x $y] \
+      -buffer_name ${prefix}_late_$split -net_name ${prefix}_late_net_$split
+    # insert_buffer only warns where it does nothing (in one session it found no load pin)
+    foreach iterm $iterms {
+      if {[[$iterm getNet] getName] eq $name} {
+        error "late: no buffer put before [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+    puts [format "late: %s, driver %s, %d loads (%s) behind a BUFx16f at (%.1f, %.1f)" $name \
+      [[$driver getInst] getName] [llength $pins] [join [lmap e $entries {format %.1f [lindex $e 2]}] " "] $x $y]
+  }
+  puts "late: [dict size $late] nets with a load over $::late_net_wire_ps ps of wire on the failing setup paths, $split split"
+}
