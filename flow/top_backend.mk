@@ -31,23 +31,27 @@ $(top)/route.done: $(top)/global.done FORCE
 
 # ECO on the routed database with its extracted parasitics, one mode and one corner a
 # session, each routing only what it changed (a session that changes nothing keeps every
-# route): in func at the slow corner, the port registers moved to a leaf at the clock's mean
-# arrival, the late clock leaves fed one level earlier, slew, setup and hold; hold at the fast
-# corner in func and in shift; then hold at the slow corner again in func and in shift, on
-# the parasitics of the new clock wires. Slew and setup repair left 537 and 1,270 routing
-# violations when the global route's repairs had run on the platform's layer values (hundreds
-# of new and resized cells); after repairs on the top's own layer values, the first session
-# with slew and setup changed 161 cells, routed 2,813 nets again and ended with none (run
-# records: MAC arcs from the paths; clock leaves; layer capacitance).
+# route), each route in a process of its own. In func at the slow corner: the port registers
+# moved to a leaf at the clock's mean arrival, slew, setup and hold; the same repairs again on
+# that session's extraction, since its new nets had no wire when they were sized; then the
+# long wires of the failing setup paths and the slow nets split. Hold at the fast corner in
+# func and in shift, then the slow corner again in func (with the long wires and slow nets)
+# and in shift. On x1 by hand (run record: ECO processes) the sessions read setup -76.1,
+# -21.1 and -18.3 ps at SS after the first three routes. clock_leaves, which moved 117 leaves
+# on x1 and made its worst path, is left to sessions that name it.
 $(top)/eco.done: $(top)/route.done FORCE
 	$(call stage,mcr_top,eco,$< flow/mcr_top/eco.tcl flow/mcr_top/eco_common.tcl flow/mcr_top/eco_route.tcl flow/mcr_top/slow_nets.tcl flow/clock_arrival.tcl $(top_inputs) constraints/mcr_top_shift.sdc,$(top)/eco.odb,\
-	  MODE=func CORNER=slow REPAIRS="port_skew clock_leaves design setup hold" SPEF=$(top)/route.odb.spef \
+	  MODE=func CORNER=slow REPAIRS="port_skew design setup hold" SPEF=$(top)/route.odb.spef \
 	    $(call openroad,mcr_top,mcr_top/eco.tcl,$(top)/route.odb,$(top)/eco_func_slow.odb) && \
-	  MODE=func CORNER=fast REPAIRS="hold" SPEF=$(top)/eco_func_slow.odb.spef \
-	    $(call openroad,mcr_top,mcr_top/eco.tcl,$(top)/eco_func_slow.odb,$(top)/eco_func_fast.odb) && \
+	  MODE=func CORNER=slow REPAIRS="design setup hold" SPEF=$(top)/eco_func_slow.odb.spef \
+	    $(call openroad,mcr_top,mcr_top/eco.tcl,$(top)/eco_func_slow.odb,$(top)/eco_func_slow2.odb) && \
+	  MODE=func CORNER=slow REPAIRS="late_nets slow_nets hold" SPEF=$(top)/eco_func_slow2.odb.spef \
+	    $(call openroad,mcr_top,mcr_top/eco.tcl,$(top)/eco_func_slow2.odb,$(top)/eco_func_slow3.odb) && \
+	  MODE=func CORNER=fast REPAIRS="hold" SPEF=$(top)/eco_func_slow3.odb.spef \
+	    $(call openroad,mcr_top,mcr_top/eco.tcl,$(top)/eco_func_slow3.odb,$(top)/eco_func_fast.odb) && \
 	  MODE=shift CORNER=fast REPAIRS="hold" SPEF=$(top)/eco_func_fast.odb.spef \
 	    $(call openroad,mcr_top,mcr_top/eco.tcl,$(top)/eco_func_fast.odb,$(top)/eco_shift_fast.odb) && \
-	  MODE=func CORNER=slow REPAIRS="hold" SPEF=$(top)/eco_shift_fast.odb.spef \
+	  MODE=func CORNER=slow REPAIRS="late_nets slow_nets hold" SPEF=$(top)/eco_shift_fast.odb.spef \
 	    $(call openroad,mcr_top,mcr_top/eco.tcl,$(top)/eco_shift_fast.odb,$(top)/eco_hold_slow.odb) && \
 	  MODE=shift CORNER=slow REPAIRS="hold" SPEF=$(top)/eco_hold_slow.odb.spef \
 	    $(call openroad,mcr_top,mcr_top/eco.tcl,$(top)/eco_hold_slow.odb,$(top)/eco.odb))

@@ -7,8 +7,9 @@
 #   late_nets  on the failing setup paths, loads behind long wires fed by a buffer midway
 #              (flow/mcr_top/slow_nets.tcl); for sessions after the first
 #   slow_nets  nets whose extracted slew the repairs leave near the limit: a stronger driver or
-#              a buffer midway (flow/mcr_top/slow_nets.tcl). Not in the make rule's chain: in
-#              its one trial (x1, E2) the session's route stayed at 368 violations.
+#              a buffer midway (flow/mcr_top/slow_nets.tcl). Its first trial (x1, E2) stayed at
+#              368 routing violations after a route run again in the same process; with each
+#              route in a process of its own, x1's E1c routed clean with it.
 #   hold       hold
 # Only the new and resized cells are legalized, every other cell stays where it is, and only
 # the nets that touch a new, resized or reconnected pin are routed again; every other wire,
@@ -253,8 +254,8 @@ if {"setup" in $repairs} {
   # its global route, which for a net changed in the session is stale or incomplete until the
   # session's incremental route: on x1's third session (E1c) setup repair stopped twice with
   # RSZ-0074 ("found route to 1 pins, expected 2"), at a net whose load pins it had swapped
-  # (u_ctrl/u_waiting/_0843_) and, without pin swaps, at the net of a buffer that it had just
-  # inserted (bank_column[0].u_lane/net31207). The setup repairs of x1's sessions E1 and E1b
+  # (u_ctrl/u_waiting/_0843_) and, without pin swaps, at the net of a buffer that the session
+  # before had inserted (bank_column[0].u_lane/net31207, behind rebuffer31208). The setup repairs of x1's sessions E1 and E1b
   # inserted no buffer either (sizes, threshold voltages, three and five pin swaps, two clones).
   # Setup that sizing cannot mend on long wires is left to late_nets.
   repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 \
@@ -477,5 +478,10 @@ if {[llength $changed] + [llength $swapped] == 0 && $rerouted == 0} {
     puts "eco: $markers violations left; round $round routes [llength $nets] nets that they name again"
   }
   eco_step finish $reports.routed.odb {}
-  file delete $reports.edit.odb $reports.round.odb $reports.routed.odb
+  # x1's sessions H1 and H2 stopped here with 'invalid command name "n""' after a clean end
+  # of the session's last step; the trace says where
+  if {[catch {file delete $reports.edit.odb $reports.round.odb $reports.routed.odb} message]} {
+    puts "eco: $::errorInfo"
+    error $message
+  }
 }
