@@ -71,3 +71,12 @@ date,level,stage,build,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_a
 2026-12-27,mcr_top,eco,x1 session E1 (port_skew design setup hold: without clock_leaves),-76.1,-178.9,-2.66,,0,,,2026-12-27-layer-resistance.rst (on the session's extraction; +10.1 ps on its estimate; sign-off's electrical on its final: 43 slew pins at SS)
 2026-12-27,mcr_top,eco,x1 session E2 (port_skew clock_leaves design setup slow_nets hold: two leaves a net),,,,,368,,,2026-12-27-layer-resistance.rst (368 routing violations from the router's fifth iteration on and through two rounds; stopped by hand)
 2026-12-27,mcr_top,global,x1 tree with -resistance_aware -critical_nets_percentage 10 (first route),-131.1,-21981.4,33.71,0,,,,2026-12-27-layer-resistance.rst (before the repairs; -427.2 ps with the stock choice; the repairs' incremental route stopped with GRT-0183 in four runs)
+2026-12-27,mcr_top,sign-off,x1 session E1 (slack and clocks groups; x1e1),-76.1,-178.9,-65.5,,,,2026-12-27-eco-processes.rst (hold worst at FF in shift; SIGNOFF PARTIAL with --only slack,clocks)
+2026-12-27,mcr_top,eco,x1 session E1b (design setup hold on E1's extraction),-21.1,-22.2,12.37,,0,,,2026-12-27-eco-processes.rst (on the session's extraction at SS; +11.0 ps on its estimate; 36 slew pins)
+2026-12-27,mcr_top,eco,x1 session E1c trials 1 to 3 (design setup slow_nets hold; setup without pin swaps; setup by sizing),,,,,,,,2026-12-27-eco-processes.rst (each stopped with RSZ-0074 in the repairs)
+2026-12-27,mcr_top,eco,x1 session E1c (late_nets slow_nets hold; late_nets inserted nothing; route in a process of its own),-18.25,-19.05,12.63,,0,,,2026-12-27-eco-processes.rst (on the session's extraction at SS; 12 slew pins)
+2026-12-27,mcr_top,eco,x1 session H1 (hold in func at FF),,,-2.49,,0,,,2026-12-27-eco-processes.rst (on the session's extraction at FF; -45.7 ps before)
+2026-12-27,mcr_top,eco,x1 session H2 (hold in shift at FF; route run again after a stop at a pin),,,-5.14,,0,,,2026-12-27-eco-processes.rst (on the session's extraction at FF; -33.7 ps before)
+2026-12-27,mcr_top,sign-off,x1g (H2's database through the final stage),-53.4,-173.4,-5.1,,0,,,2026-12-27-eco-processes.rst (OPEN on slack; electrical with 12 slew pins at SS and the port_buffers 'tool:' row; clocks with one clock pin at 146.0 ps at TT; DRC; LVS; routing; IR; gate-level and mutants pass)
+2026-12-27,mcr_top,eco,x1 session H3 (late_nets slow_nets hold in func at SS; route run again after a stop at a pin),-52.88,-148.41,35.23,,0,,,2026-12-27-eco-processes.rst (on the session's extraction at SS)
+2026-12-27,mcr_top,sign-off,x1f (H3's database through the final stage; slack electrical clocks routing),-52.9,-148.4,-5.2,,,,,2026-12-27-eco-processes.rst (SIGNOFF PARTIAL: slew passes at every corner; setup at 11 endpoints; hold at FF; port_buffers 'tool:' row)

@@ -12,9 +12,10 @@ register block.
 
 ![mcr_top routed, M1 to M7: partitions on the south edge, bank pairs from both ends and the group table in the north band](runs/mcr_top-final.png)
 
-The picture is x1's routed top after its ECO session E1 (defined under Targets and
-results), drawn by `flow/gds_picture.py` from the GDS that the final stage's commands made
-of that database by hand.
+The picture is x1f's routed top (x1 after the hand ECO sessions of
+`runs/2026-12-27-eco-processes.rst`, defined under Targets and results), drawn by
+`flow/gds_picture.py` from the GDS that the final stage's commands made of that database by
+hand.
 
 The design is **not signed off**. In the second whole build (the second floorplan, build
 `build/s6`, recorded in `runs/2026-12-25-second-floorplan.rst`) the partition ends SIGNOFF
@@ -87,6 +88,23 @@ M3: a first global route by layer resistance took x1's setup before the repairs 
 -427.2 ps to -131.1 ps at SS, but in four runs the repairs' incremental route then stopped
 with GRT-0183, so the global stage keeps the stock choice (a setting) until that is solved.
 
+On `x1` (`runs/2026-12-27-eco-processes.rst`) the ECO was taken on by hand, session by
+session: a second and a third session at SS on the first one's extraction (E1b, E1c) took
+setup from -76.1 ps to -21.1 ps and -18.3 ps, and `slow_nets` routed clean in E1c once each
+detailed route ran in an openroad process of its own (every route run a second time in its
+process had stayed at hundreds of violations). Setup repair that buffers, swaps pins or
+clones stopped three times with RSZ-0074 and now sizes only; the new step `late_nets` splits
+long wires on failing setup paths. The hold sessions at FF (H1, H2) brought hold to -2.5 ps
+and -5.1 ps, but their buffers took a `clk_half` path into a group-table SRAM to -53.4 ps of
+setup at SS, which a session with the fast corner alone cannot see. Sign-off on H2's
+database (`x1g`, in full) is OPEN on slack, slew, one clock pin's slew (146.0 ps at TT, a
+register that the tree hung on a leaf 59 um away) and the `port_buffers` 'tool:' row, and
+passes DRC, LVS, routing, IR drop, power, the 24 gate-level runs, equivalence and mutants.
+After a last session at SS with the long wires and slow nets (H3), sign-off on `x1f`
+(slack, electrical, clocks and routing) reads no slew over at any corner and the same
+setup, hold and clock misses (setup -52.9 ps at 11 endpoints, hold -0.4 ps and -5.2 ps at
+FF).
+
 ## Targets and results
 
 Figures marked (est.) rest on the typical-only SRAM models or on placement parasitics.
@@ -114,6 +132,11 @@ registered) built by make through global route on copies of full12's partition
 (`runs/2026-12-26-scan-ports.rst`). "x1 E1" is x1's first ECO session run again by hand
 without `clock_leaves` (the ECO script of commit 0ef0794), taken through `flow/final.tcl`
 without a GDS and judged by `signoff run --only electrical` (`runs/2026-12-27-layer-resistance.rst`).
+"x1g" and "x1f" are x1 after E1 and the hand sessions of `runs/2026-12-27-eco-processes.rst`
+(E1b and E1c at SS, hold at FF in func and shift; x1f also the long wires, slow nets and hold
+at SS), each taken through the final stage by hand and judged by sign-off 1.6d: x1g in
+full, x1f with `--only slack,electrical,clocks,routing`; the scripts are those of the commit
+that adds that record.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -128,14 +151,14 @@ without a GDS and judged by `signoff run --only electrical` (`runs/2026-12-27-la
 | top rows before the tree, every region | 45% | 37.1% worst (gap of bank pair 4), centre space 31.4% | second floorplan, own layout check |
 | partition sign-off | SIGNOFF PASS | PASS, 27 checks: setup +18.6 ps (SS), hold +5.7 ps (FF, shift), DRC and LVS clean | second floorplan; s8 (run again); full9, full11 and full12 (clean clones, 26 checks) |
 | partition power and IR drop | 1.0% drop | 11.12 mW, 0.20% | second floorplan |
-| top sign-off | SIGNOFF PASS | FAIL on clocks (clock slew 125.4 ps at TT at the three port registers that the ECO moved 130 um to a leaf at the late tree's mean) and OPEN on slack (16 timing endpoints, all at the scan ports' crossings into and out of the partitions) and electrical (9 slew pins, and the 'tool:' row of `port_buffers`); 26 checks pass, routing, DRC, LVS, IR and the gate-level runs among them (miss) | s9h (s8: OPEN on 286 setup endpoints and 873 slew pins, clocks passing) |
+| top sign-off | SIGNOFF PASS | x1g: OPEN on slack (setup -53.4 ps at 13 endpoints, hold -0.2 ps and -5.1 ps at FF), electrical (12 slew pins at SS, the 'tool:' row of `port_buffers`) and clocks (one pin's clock slew 146.0 ps at TT); DRC, LVS, routing, IR, power, gate-level (24 of 24), equivalence and mutants pass. x1f (four groups): slack OPEN (setup -52.9 ps at 11 endpoints, hold -0.4 ps and -5.2 ps at FF), slew passing at every corner, routing passing, the same clock pin at 145.5 ps (miss). s9h: FAIL on clocks (clock slew 125.4 ps at TT at the three port registers that the ECO moved 130 um to a leaf at the late tree's mean) and OPEN on slack (16 timing endpoints, all at the scan ports' crossings into and out of the partitions) and electrical (9 slew pins, and the 'tool:' row of `port_buffers`); 26 checks pass, routing, DRC, LVS, IR and the gate-level runs among them (miss) | x1g; x1f; s9h (s8: OPEN on 286 setup endpoints and 873 slew pins, clocks passing) |
 | top global route | no overflow at the platform's adjustment, or one argued from pin access | none, 25% on M2 to M5 and 0 on M6 and M7, where no pin lies | second floorplan, global stage |
-| top setup, global route and routed | 0 | second floorplan: -228.2 ps before repair and -30.0 ps after on the platform's layer values (-108.9 ps on the top's own), -118.2 ps routed, -118.1 ps after the ECO at 286 endpoints. With the repairs on the top's own layer values: -124.8 ps after repair, -86.5 ps routed; after the ECO with slew and setup repair -66.8 ps at 8 endpoints (scan_in[7] into u_port7) and -33.0 ps at the output `scan_out[6]` (SS, miss). With the exit register: -138.8 ps after repair at global route, -77.0 ps routed, -153.6 ps after the first ECO session. With both scan ports registered: -74.8 ps after repair at global route, -33.4 ps routed at 4 endpoints before any ECO, -37.7 ps after the first ECO session and -76.1 ps after the same session without `clock_leaves` (miss). Global route by layer resistance: -131.1 ps before the repairs, against -427.2 ps (its repairs stopped with GRT-0183; not in the flow) | second floorplan; s8; full9; s9h; full12; x1; x1 E1 and the global-route trials (`runs/2026-12-27-layer-resistance.rst`) |
-| top hold, routed | 0 | s9h sign-off: -17.4 ps at FF in func and -19.7 ps in shift at 4 endpoints each (scan_in[3] into u_port3), passing at SS and TT (miss); s8 sign-off passed at every corner in both modes (+7.8 ps FF). Flat: s9h -5.5 ps func FF and -37.7 ps shift FF; s8 -0.9 ps and -32.5 ps (547 endpoints, the top's registers into the partitions, which sign-off's model does not carry) | s9h; s8 |
-| top detailed route, DRC, LVS | no violation | 0 violations after the router's stock iterations; DRC 0 markers; LVS clean | second floorplan; full9 and every ECO session of s9h; s9h sign-off |
+| top setup, global route and routed | 0 | second floorplan: -228.2 ps before repair and -30.0 ps after on the platform's layer values (-108.9 ps on the top's own), -118.2 ps routed, -118.1 ps after the ECO at 286 endpoints. With the repairs on the top's own layer values: -124.8 ps after repair, -86.5 ps routed; after the ECO with slew and setup repair -66.8 ps at 8 endpoints (scan_in[7] into u_port7) and -33.0 ps at the output `scan_out[6]` (SS, miss). With the exit register: -138.8 ps after repair at global route, -77.0 ps routed, -153.6 ps after the first ECO session. With both scan ports registered: -74.8 ps after repair at global route, -33.4 ps routed at 4 endpoints before any ECO, -37.7 ps after the first ECO session and -76.1 ps after the same session without `clock_leaves` (miss). Global route by layer resistance: -131.1 ps before the repairs, against -427.2 ps (its repairs stopped with GRT-0183; not in the flow). x1's later sessions at SS: -21.1 ps (E1b), -18.3 ps (E1c), the lanes then meeting setup once `late_nets` split their long wires; in sign-off after the hold sessions at FF, -53.4 ps (x1g) and -52.9 ps at 11 endpoints (x1f), all from two `clk_half` registers of the register interface into the group-table SRAMs and register-block flops through the FF sessions' hold buffers (miss) | second floorplan; s8; full9; s9h; full12; x1; x1 E1 and the global-route trials (`runs/2026-12-27-layer-resistance.rst`); x1g, x1f |
+| top hold, routed | 0 | x1f sign-off: -0.4 ps at FF in func (2 endpoints, `scan_in[3]` into its port register) and -5.2 ps at FF in shift (12 endpoints, port column 7 into `u_port7`), passing at SS and TT (miss). s9h sign-off: -17.4 ps at FF in func and -19.7 ps in shift at 4 endpoints each (scan_in[3] into u_port3), passing at SS and TT (miss); s8 sign-off passed at every corner in both modes (+7.8 ps FF). Flat: s9h -5.5 ps func FF and -37.7 ps shift FF; s8 -0.9 ps and -32.5 ps (547 endpoints, the top's registers into the partitions, which sign-off's model does not carry) | x1f; s9h; s8 |
+| top detailed route, DRC, LVS | no violation | 0 violations after the router's stock iterations; DRC 0 markers; LVS clean | second floorplan; full9 and every ECO session of s9h; s9h sign-off; every ECO session of x1 this record names, and x1g sign-off (DRC, LVS, routing) (`runs/2026-12-27-eco-processes.rst`) |
 | top static IR drop | 2% | 1.31% | second floorplan |
-| slew | 320 ps | 9 pins over at SS, 331 ps worst on one net of a lane in bank column 0 (miss); 873 pins on the second floorplan's repairs; x1 after the ECO session E1: 43 pins at SS, 471.9 ps worst behind a BUFx3 of synthesis on 41 fF of lane wire | s9h; s8; x1 E1 (`signoff run --only electrical`) |
-| a buffer at every port | sign-off's `port_buffers` | 4,200 MAC ports flagged at the top, which meet only their partition's pin; each meets a buffer inside the partition (own `port_buffers` check passes; 'tool:' row, the same with sign-off 1.6d) | s6m; s8; x1 E1 |
+| slew | 320 ps | x1f: none over at any corner in either mode (met). s9h: 9 pins over at SS, 331 ps worst on one net of a lane in bank column 0 (miss); 873 pins on the second floorplan's repairs; x1 after the ECO session E1: 43 pins at SS, 471.9 ps worst behind a BUFx3 of synthesis on 41 fF of lane wire | x1f; s9h; s8; x1 E1 (`signoff run --only electrical`) |
+| a buffer at every port | sign-off's `port_buffers` | 4,200 MAC ports flagged at the top, which meet only their partition's pin; each meets a buffer inside the partition (own `port_buffers` check passes; 'tool:' row, the same with sign-off 1.6d) | s6m; s8; x1 E1; x1g; x1f |
 | `clk_core` insertion, flat | 600 ps | 617.5 ps (SS, miss; 631.9 ps before the ECO fed the latest leaves one level earlier); s9h 735.1 ps, its tree balanced about 95 ps late by the balance fault now fixed | s8, flat timing; s9h |
 | insertion of the divided clocks, flat | 700 ps | `clk_mac` 619.2 to 636.3 ps, `clk_half` 582.2 ps (SS) | s8, flat timing |
 | skew in a domain | 100 ps | flat `clk_core` 96.8 ps at SS and 83.3 ps at FF without the nine divider registers, as the specification takes it (112.4 ps at SS before the ECO); `clk_mac` 19.5 ps, `clk_half` 6.2 ps; partition alone 209 ps in sign-off with its divider | s8, flat timing; partition sign-off |
@@ -177,7 +200,7 @@ command, which is the project's sign-off and is required. `make model` needs Deb
 | `make report-mcr_port report-mcr_top` | both levels through detailed placement, with timing, overflow and cut reports |
 | `make final-mcr_port scan-test-mcr_port` | the partition to GDS, netlist, SPEF, LEF and Liberty, and the scan shift simulation |
 | `make cts-mcr_top global-mcr_top route-mcr_top final-mcr_top` | the top's chains, trees and hold repair, global route with repair on its parasitics, detailed route and GDS, on the routed partition's views |
-| `make eco-mcr_top` | the top's ECO on its routed database, five sessions: port registers moved to a leaf at the mean arrival, late clock leaves fed one level earlier (at most two onto one clock net), slew, setup and hold at SS, then hold at FF and SS in `func` and `shift`; only the touched nets, and those of scan flops near a change, routed again, and the nets that the router's report names routed again while violations remain (up to three rounds) |
+| `make eco-mcr_top` | the top's ECO on its routed database, seven sessions: port registers moved to a leaf at the mean arrival, slew, setup (by sizing) and hold at SS, the same on that session's extraction, then the long wires of the failing setup paths and the slow nets split at SS, hold at FF in `func` and `shift`, the long wires, slow nets and hold at SS in `func`, hold at SS in `shift`; only the touched nets, and those of scan flops near a change, routed again, each route in an openroad process of its own, and the nets that the router's report names routed again while violations remain (up to three rounds); `clock_leaves` (late clock leaves fed one level earlier) runs only where a session names it |
 | `make correlate-mcr_top BUILD=build/s6 RC_RUN=s6` | the top's wire capacitance per layer fitted on a routed top and its extraction, written to `flow/mcr_top/layer_rc.tcl` for the global route's repairs (run by hand, never in a build) |
 | `make correlate-clock-mcr_top BUILD=...` | clock arrivals and clock-net wires of a routed top: the tree stage's placement estimate against the route's extraction, by group of sinks and by kind of net (run by hand, never in a build) |
 | `make -j2 signoff` | both levels to GDS, `signoff run` on each, the own scripts with their failing cases, and the hand-off views |
@@ -238,34 +261,34 @@ Closed:
 
 Open:
 
-* The top's setup and hold at the scan ports' crossings into and out of the partitions
-  (s9h: setup -66.8 ps at 8 endpoints, output setup -33.0 ps at 4, hold -17.4 ps at FF at
-  4). Both scan ports are now registered at the top (`mcr_scan_ports`): the exit register
-  took `scan_out` from -123.2 ps (full11) to +12.0 ps at global route (full12), and with the
-  entry register every `scan_in` path into the partitions' `clk_mac` scan flops reads
-  +129 ps or more at global route before any repair (x1); x1's route reads -33.4 ps at 4
-  endpoints, none of them at a scan port. Not yet through a whole ECO or a sign-off.
+* The top's setup and hold after the ECO (x1f): setup -52.9 ps at SS at 11 endpoints, all
+  from two `clk_half` registers of the register interface into the group-table SRAMs' write
+  enables and register-block flops, through hold buffers that the hold sessions at FF put
+  there without seeing setup at SS; hold -0.4 ps at FF in func (2 endpoints) and -5.2 ps in
+  shift (12). The scan ports' crossings, the first miss on s9h, meet both since both scan
+  ports are registered (`mcr_scan_ports`). Not tried: hold sessions with the slow corner
+  loaded too, or a setup session after them.
+* Clock slew 145.5 ps at TT at one register, `bank_column[4].u_bank_column/_1378_`, which
+  the tree builder hung on a leaf 59 um away (x1e1, x1g, x1f).
 * The top's ECO repairs nets that it has just made as if they had no wire, since they have
-  no extracted parasitics until they are routed: on full12's first session the estimate
-  read -51.2 ps and the session's own route -153.6 ps, with a BUFx3 on a lane's net at
-  694.6 ps of slew. The ECO now bars the buffers below BUFx4f while it repairs slew and
-  setup: on x1's first session the gap fell to 49 ps (+11.0 ps on the estimate, -37.7 ps
-  after the route, -33.4 ps before the session) and slew to 50 pins (186 before), so the
-  session still ends worse on setup than it began. Its worst path came from `clock_leaves`
-  (24 leaves moved onto one clock net; now two at most); without `clock_leaves` the session
-  read +10.1 ps on its estimate and -76.1 ps after its route, on a lane whose new repeaters
-  were routed with 34.4 fF where the first session's route had 25.4 fF. A second setup
-  session on the first one's extraction is not tried.
+  no extracted parasitics until they are routed: on x1 the first session read +10.1 ps on its
+  estimate and -76.1 ps after its route (E1). A second session on its extraction read +11.0
+  ps and then -21.1 ps (E1b), and a third, which split slow nets, -18.3 ps (E1c), at the lane
+  from bank column 0 to port column 7, 84.8 ps of it on one net's wire. Setup repair that
+  buffers, swaps pins or clones stopped three times with RSZ-0074 on nets whose global route
+  no longer matched their pins, so it now sizes only, and the new step `late_nets` splits the
+  long wires of the failing setup paths; `late_nets` has not yet acted in a routed session
+  (`runs/2026-12-27-eco-processes.rst`).
+* The ECO's session process ended twice (x1's H1 and H2) with `invalid command name "n""`
+  after its last step had written the database and extraction; the cause is not found.
 * The long nets have a quarter of their length on M2 and M3 (x1). A first global route by
   layer resistance took x1's setup before the repairs from -427.2 ps to -131.1 ps, but the
   repairs' incremental route then stopped with GRT-0183 in all four runs; the stage keeps
   the stock choice (`global_route_options` in `flow/mcr_top/settings.tcl`).
-* Slew over 320 ps at 9 pins at SS on s9h (331 ps worst, one net of a lane in bank column
-  0), left by the setup repair after the slew repair; the ECO now repairs slew again after
-  setup. On x1 after the ECO session E1 sign-off reads 43 pins at SS: `repair_design` sizes
-  for the pins' Steiner tree and changes nothing on nets whose routed wire is longer. The
-  opt-in ECO step `slow_nets` gives them a stronger driver or a buffer midway; its one trial
-  (beside the capped `clock_leaves`) stayed at 368 routing violations and was stopped.
+* Slew: met on x1f, no pin over at any corner in either mode, after the ECO step
+  `slow_nets` (a stronger driver or a buffer midway on nets whose routed wire is longer than
+  `repair_design` sizes for) ran in two sessions (E1c, H3); E1's final stage had 43 pins over
+  at SS. Not yet from the make rule's chain or a whole build.
 * Clock slew at TT on s9h: 125.4 ps at the three port registers that the ECO's `port_skew`
   moved 130 um to a leaf at the late tree's mean. A register now moves only to a leaf at
   most 60 um away; on full11's tree none needed a move.
