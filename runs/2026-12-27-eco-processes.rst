@@ -139,12 +139,15 @@ Sign-off on H2's database (x1g)
 H2's database was taken through ``flow/final.tcl`` and the final stage's GDS commands by hand
 into the cache folder ``build/x1g`` (the partition's views and its sign-off report from
 ``full12``) and judged by ``signoff run signoff/mcr_top.toml -D build=build/x1g -j 4``
-(sign-off 1.6d), while H3 ran. Excerpt (the groups rtl, goals, levels, faults and record
-had not reported when this record was written)::
+(sign-off 1.6d), while H3 ran; it took 104 minutes at four cores. Verdict: SIGNOFF FAIL,
+25 checks passing, failed: levels and record, open: slack, clocks and electrical. Excerpt::
 
     PASS  lock, design, size, structure, equiv, crossings, coverage, grid, bench, lvs,
           placement, parasitics, corners, macros, power, ir, gatesim (24 of 24), routing,
           exceptions, constrained, sdc, mutants, drc (3 of 3 items, 5,625 s)
+    PASS  rtl (6 of 6, compared with scan_en = 0), goals
+    FAIL  levels: build/x1g/signoff/mcr_port/report.json says PASS, but changed since: rtl/mcr_top.sv
+    FAIL  record: cell_area_um2 6188.2, recorded as 6048.4; wire_length_um 8.846e+05, recorded as 8.6542e+05
     OPEN  clocks       11 of 13 items passed
     fail slew/func/TT (clocks): 145.97 ps (at most 60), bank_column[4].u_bank_column/_1378_/CLK; 1 of 4913 pins
     OPEN  slack        33 of 36 items passed
@@ -156,6 +159,12 @@ had not reported when this record was written)::
          u_port7/rd_data[60]; 12 endpoints
     fail slew/func/SS: 12 pins over; worst bank_column[7].u_bank_column/_0984_/A1 0.3933 ns
     fail port_buffers: 4200 ports meet logic with no buffer or pad between (the 'tool:' row)
+
+The two failures follow from the hand build and not from the layout: the partition's
+sign-off report is full12's, made before the top's RTL change that registers both scan ports
+(commit e701b05), which a whole build signs off again first; and ``record`` compares the run
+with ``runs/signoff.csv``, whose top figures are from an earlier build (this run was not
+recorded).
 
 The new worst setup path runs from a ``clk_half`` register of the register block to the
 write enable of a group-table SRAM through eight hold buffers, six of them put there by H1

@@ -77,6 +77,6 @@ date,level,stage,build,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_a
 2026-12-27,mcr_top,eco,x1 session E1c (late_nets slow_nets hold; late_nets inserted nothing; route in a process of its own),-18.25,-19.05,12.63,,0,,,2026-12-27-eco-processes.rst (on the session's extraction at SS; 12 slew pins)
 2026-12-27,mcr_top,eco,x1 session H1 (hold in func at FF),,,-2.49,,0,,,2026-12-27-eco-processes.rst (on the session's extraction at FF; -45.7 ps before)
 2026-12-27,mcr_top,eco,x1 session H2 (hold in shift at FF; route run again after a stop at a pin),,,-5.14,,0,,,2026-12-27-eco-processes.rst (on the session's extraction at FF; -33.7 ps before)
-2026-12-27,mcr_top,sign-off,x1g (H2's database through the final stage),-53.4,-173.4,-5.1,,0,,,2026-12-27-eco-processes.rst (OPEN on slack; electrical with 12 slew pins at SS and the port_buffers 'tool:' row; clocks with one clock pin at 146.0 ps at TT; DRC; LVS; routing; IR; gate-level and mutants pass)
+2026-12-27,mcr_top,sign-off,x1g (H2's database through the final stage),-53.4,-173.4,-5.1,,0,,,2026-12-27-eco-processes.rst (SIGNOFF FAIL: levels and record fail on the hand build; OPEN on slack; electrical with 12 slew pins at SS and the port_buffers 'tool:' row; clocks with one clock pin at 146.0 ps at TT; DRC; LVS; routing; IR; gate-level; RTL and mutants pass)
 2026-12-27,mcr_top,eco,x1 session H3 (late_nets slow_nets hold in func at SS; route run again after a stop at a pin),-52.88,-148.41,35.23,,0,,,2026-12-27-eco-processes.rst (on the session's extraction at SS)
 2026-12-27,mcr_top,sign-off,x1f (H3's database through the final stage; slack electrical clocks routing),-52.9,-148.4,-5.2,,,,,2026-12-27-eco-processes.rst (SIGNOFF PARTIAL: slew passes at every corner; setup at 11 endpoints; hold at FF; port_buffers 'tool:' row)

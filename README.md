@@ -99,7 +99,9 @@ and -5.1 ps, but their buffers took a `clk_half` path into a group-table SRAM to
 setup at SS, which a session with the fast corner alone cannot see. Sign-off on H2's
 database (`x1g`, in full) is OPEN on slack, slew, one clock pin's slew (146.0 ps at TT, a
 register that the tree hung on a leaf 59 um away) and the `port_buffers` 'tool:' row, and
-passes DRC, LVS, routing, IR drop, power, the 24 gate-level runs, equivalence and mutants.
+passes DRC, LVS, routing, IR drop, power, the 24 gate-level runs, equivalence and mutants;
+its `levels` and `record` checks fail on the hand build's reuse of full12's partition
+report and on the recorded figures of an earlier build.
 After a last session at SS with the long wires and slow nets (H3), sign-off on `x1f`
 (slack, electrical, clocks and routing) reads no slew over at any corner and the same
 setup, hold and clock misses (setup -52.9 ps at 11 endpoints, hold -0.4 ps and -5.2 ps at
@@ -151,7 +153,7 @@ that adds that record.
 | top rows before the tree, every region | 45% | 37.1% worst (gap of bank pair 4), centre space 31.4% | second floorplan, own layout check |
 | partition sign-off | SIGNOFF PASS | PASS, 27 checks: setup +18.6 ps (SS), hold +5.7 ps (FF, shift), DRC and LVS clean | second floorplan; s8 (run again); full9, full11 and full12 (clean clones, 26 checks) |
 | partition power and IR drop | 1.0% drop | 11.12 mW, 0.20% | second floorplan |
-| top sign-off | SIGNOFF PASS | x1g: OPEN on slack (setup -53.4 ps at 13 endpoints, hold -0.2 ps and -5.1 ps at FF), electrical (12 slew pins at SS, the 'tool:' row of `port_buffers`) and clocks (one pin's clock slew 146.0 ps at TT); DRC, LVS, routing, IR, power, gate-level (24 of 24), equivalence and mutants pass. x1f (four groups): slack OPEN (setup -52.9 ps at 11 endpoints, hold -0.4 ps and -5.2 ps at FF), slew passing at every corner, routing passing, the same clock pin at 145.5 ps (miss). s9h: FAIL on clocks (clock slew 125.4 ps at TT at the three port registers that the ECO moved 130 um to a leaf at the late tree's mean) and OPEN on slack (16 timing endpoints, all at the scan ports' crossings into and out of the partitions) and electrical (9 slew pins, and the 'tool:' row of `port_buffers`); 26 checks pass, routing, DRC, LVS, IR and the gate-level runs among them (miss) | x1g; x1f; s9h (s8: OPEN on 286 setup endpoints and 873 slew pins, clocks passing) |
+| top sign-off | SIGNOFF PASS | x1g: SIGNOFF FAIL, 25 checks passing (DRC, LVS, routing, IR, power, gate-level 24 of 24, equivalence, RTL and mutants among them); OPEN on slack (setup -53.4 ps at 13 endpoints, hold -0.2 ps and -5.1 ps at FF), electrical (12 slew pins at SS, the 'tool:' row of `port_buffers`) and clocks (one pin's clock slew 146.0 ps at TT); failed `levels` (the partition's sign-off report is full12's, from before the top's scan-port RTL change) and `record` (figures of an earlier build in `runs/signoff.csv`). x1f (four groups): slack OPEN (setup -52.9 ps at 11 endpoints, hold -0.4 ps and -5.2 ps at FF), slew passing at every corner, routing passing, the same clock pin at 145.5 ps (miss). s9h: FAIL on clocks (clock slew 125.4 ps at TT at the three port registers that the ECO moved 130 um to a leaf at the late tree's mean) and OPEN on slack (16 timing endpoints, all at the scan ports' crossings into and out of the partitions) and electrical (9 slew pins, and the 'tool:' row of `port_buffers`); 26 checks pass, routing, DRC, LVS, IR and the gate-level runs among them (miss) | x1g; x1f; s9h (s8: OPEN on 286 setup endpoints and 873 slew pins, clocks passing) |
 | top global route | no overflow at the platform's adjustment, or one argued from pin access | none, 25% on M2 to M5 and 0 on M6 and M7, where no pin lies | second floorplan, global stage |
 | top setup, global route and routed | 0 | second floorplan: -228.2 ps before repair and -30.0 ps after on the platform's layer values (-108.9 ps on the top's own), -118.2 ps routed, -118.1 ps after the ECO at 286 endpoints. With the repairs on the top's own layer values: -124.8 ps after repair, -86.5 ps routed; after the ECO with slew and setup repair -66.8 ps at 8 endpoints (scan_in[7] into u_port7) and -33.0 ps at the output `scan_out[6]` (SS, miss). With the exit register: -138.8 ps after repair at global route, -77.0 ps routed, -153.6 ps after the first ECO session. With both scan ports registered: -74.8 ps after repair at global route, -33.4 ps routed at 4 endpoints before any ECO, -37.7 ps after the first ECO session and -76.1 ps after the same session without `clock_leaves` (miss). Global route by layer resistance: -131.1 ps before the repairs, against -427.2 ps (its repairs stopped with GRT-0183; not in the flow). x1's later sessions at SS: -21.1 ps (E1b), -18.3 ps (E1c), the lanes then meeting setup once `late_nets` split their long wires; in sign-off after the hold sessions at FF, -53.4 ps (x1g) and -52.9 ps at 11 endpoints (x1f), all from two `clk_half` registers of the register interface into the group-table SRAMs and register-block flops through the FF sessions' hold buffers (miss) | second floorplan; s8; full9; s9h; full12; x1; x1 E1 and the global-route trials (`runs/2026-12-27-layer-resistance.rst`); x1g, x1f |
 | top hold, routed | 0 | x1f sign-off: -0.4 ps at FF in func (2 endpoints, `scan_in[3]` into its port register) and -5.2 ps at FF in shift (12 endpoints, port column 7 into `u_port7`), passing at SS and TT (miss). s9h sign-off: -17.4 ps at FF in func and -19.7 ps in shift at 4 endpoints each (scan_in[3] into u_port3), passing at SS and TT (miss); s8 sign-off passed at every corner in both modes (+7.8 ps FF). Flat: s9h -5.5 ps func FF and -37.7 ps shift FF; s8 -0.9 ps and -32.5 ps (547 endpoints, the top's registers into the partitions, which sign-off's model does not carry) | x1f; s9h; s8 |
