@@ -4,7 +4,8 @@ x1's ECO sessions after the first, each route in a process of its own
 This record covers one working session on the machine of the previous one, whose cache
 folder ``build/x1`` (the top of commit e701b05 on copies of ``full12``'s signed-off partition,
 routed, and its ECO session E1) was still there. Every session below was started by hand,
-each on the database and extraction of the one before, at eight threads, with the make
+each on the database and extraction of the one before, at eight to fourteen threads (named
+where not eight), with the make
 rule's command line (``MODE``, ``CORNER``, ``REPAIRS``, ``SPEF``) and the ECO script of the
 commit named. No whole build ran.
 
@@ -27,7 +28,7 @@ repair took the estimate from -76.1 ps to +11.0 ps with 12 cells sized (4 up, 8 
 threshold voltage), 5 pin swaps and 2 clones; 1 hold buffer. 11 new or resized cells, 307
 nets routed again; the router's iterations read 1,409, 141, 84, 6, 6 and 0 violations (35
 minutes in all). On its extraction: setup -21.1 ps (TNS -22.2 ps, 2 endpoints), hold
-+12.4 ps, 36 slew pins. Its worst path is the lane from ``bank_column[0]``'s
++12.4 ps, 43 slew pins. Its worst path is the lane from ``bank_column[0]``'s
 ``_1366_`` to ``port_column[7].u_column/_691_``, 84.8 ps of it on one net's wire behind
 ``wire28085`` (a BUFx16f driving 45.8 fF, 253.9 ps of slew at its load).
 
@@ -48,18 +49,19 @@ pins:
 3. Setup repair by sizing alone (no pin swap, clone or buffer): three cells sized, the worst
    slack unchanged at -21.1 ps, and the second slew repair stopped at ``_0843_`` again.
 
-The resizer builds a net's tree from its global route when it buffers; a net that a
-session changes keeps its old or an incomplete global route until the session's incremental
-route, and the databases that the sessions write carry those routes on. The ECO's setup
-repair now sizes only and makes no net (commit 3abb717), and the second slew repair, whose
-reason was the buffers that setup repair once put on a lane, is gone.
+The resizer builds a net's tree from its global route when it buffers or repairs slew. Of
+the three nets, the one whose history is known, ``net31207``, was made by E1b's setup repair
+and routed by that session's incremental global route; why ``_0843_``'s route misses a pin
+was not found. The ECO's setup repair now sizes only and makes no net (commit 3abb717), and
+the second slew repair, where two of the stops were and whose reason was the buffers that
+setup repair once put on a lane, is gone.
 
 Setup on long wires: late_nets
 ------------------------------
 
 Sizing alone does not mend E1b's worst path, whose time is in the wire. The new ECO step
-``late_nets`` (``flow/mcr_top/slow_nets.tcl``) reads the failing setup paths (the worst 20,
-one an endpoint) with their input pins, and puts a BUFx16f (SLVT) midway between a driver and
+``late_nets`` (``flow/mcr_top/slow_nets.tcl``) reads the failing setup paths (one for each of the
+20 worst endpoints) with their input pins, and puts a BUFx16f (SLVT) midway between a driver and
 each of its loads on those paths whose wire delay exceeds 40 ps; the buffer drives those
 loads alone. Its first three trials were stopped or did nothing, each for a fault of the
 step, since fixed: the report without input pins gave each output the wire and cell delay
@@ -88,10 +90,11 @@ several hundred violations to the router's last iteration: s8's trial 1 (1,270),
 first session (410) and x1's E2 (368, its last 59 iterations each taking no time), each after
 the router had stopped once at a pin without an access point (DRT-1231) and the stage had
 removed that cell's wires and called ``detailed_route`` again. Every session routed once
-ended clean. A second ``detailed_route`` in one process does not read the database again:
-the router updates its own copy of the design from the first call, which keeps what that
-call had routed, and full11's 410 violations cleared when its nets were routed again in a
-new process (run record: shift view). E2's 368 were blamed on ``slow_nets``; E1c, which ran
+ended clean. In OpenROAD's source (``TritonRoute::initDesign``), a second call in one process
+updates the router's own copy of the design from the first call rather than reading the
+database again, and full11's 410 violations cleared when its nets were routed again in a
+new process (run record: shift view); that the copy keeps the stopped route's state is the
+reading that fits, not a finding. E2's 368 were blamed on ``slow_nets``; E1c, which ran
 ``slow_nets`` on 24 nets, routed clean.
 
 The ECO session (``flow/mcr_top/eco.tcl``) now makes its changes, writes the edited database
@@ -101,8 +104,7 @@ runs again from the same database with that pin's cell's nets added to the list;
 route that leaves violations, the nets that the report names are listed and routed again
 from the routed database, up to three rounds; a last process checks antennas, writes the
 session's database and extracts its parasitics. Every net without wires must have a
-global route in the database, or the route step fails. None of the sessions below stopped at
-a pin, so the path after a stop has not yet run.
+global route in the database, or the route step fails.
 
 A script that openroad runs may not ``return`` (E1c's end step stopped there after writing
 its database and extraction; both were taken by hand, and the scripts now branch). The
