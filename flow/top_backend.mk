@@ -30,31 +30,30 @@ $(top)/route.done: $(top)/global.done FORCE
 	  $(call openroad,mcr_top,mcr_top/route.tcl,$(top)/global.odb,$(top)/route.odb))
 
 # ECO on the routed database with its extracted parasitics, one mode and one corner a
-# session, each routing only what it changed (a session that changes nothing keeps every
-# route), each route in a process of its own. In func at the slow corner: the port registers
-# moved to a leaf at the clock's mean arrival, slew, setup and hold; the same repairs again on
-# that session's extraction, since its new nets had no wire when they were sized; then the
-# long wires of the failing setup paths and the slow nets split. Hold at the fast corner in
-# func and in shift, then the slow corner again in func (with the long wires and slow nets)
-# and in shift. On x1 by hand (run record: ECO processes) the sessions read setup -76.1,
-# -21.1 and -18.3 ps at SS after the first three routes. clock_leaves, which moved 117 leaves
-# on x1 and made its worst path, is left to sessions that name it.
+# session (flow/mcr_top/eco.tcl says why not two), each routing only what it changed (a
+# session that changes nothing keeps every route), each route in a process of its own. In
+# func at the slow corner: the port registers moved to a leaf at the clock's mean arrival,
+# slew, setup and hold; slew and setup again on that session's extraction, since its new nets
+# had no wire when they were sized, with the long wires of the failing setup paths and the
+# slow nets split. Hold at the fast corner in func (with the far clock sinks) and in shift,
+# each with its setup guard, then the slow corner again in func with the long wires and slow
+# nets. On x1 by hand (run record: ECO processes) the sessions read setup -76.1, -21.1 and
+# -18.3 ps at SS after the first three routes; the hold sessions at FF without the guard took
+# a clk_half path to -52.9 ps. clock_leaves, which moved 117 leaves on x1 and made its worst
+# path, is left to sessions that name it. The chain's own text is an input, so that a change
+# to it reruns the stage.
 $(top)/eco.done: $(top)/route.done FORCE
-	$(call stage,mcr_top,eco,$< flow/mcr_top/eco.tcl flow/mcr_top/eco_common.tcl flow/mcr_top/eco_route.tcl flow/mcr_top/slow_nets.tcl flow/clock_arrival.tcl $(top_inputs) constraints/mcr_top_shift.sdc,$(top)/eco.odb,\
+	$(call stage,mcr_top,eco,$< flow/top_backend.mk flow/mcr_top/eco.tcl flow/mcr_top/eco_common.tcl flow/mcr_top/eco_route.tcl flow/mcr_top/eco_settings.tcl flow/mcr_top/slow_nets.tcl flow/mcr_top/clock_sinks.tcl flow/clock_arrival.tcl $(top_inputs) constraints/mcr_top_shift.sdc,$(top)/eco.odb,\
 	  MODE=func CORNER=slow REPAIRS="port_skew design setup hold" SPEF=$(top)/route.odb.spef \
 	    $(call openroad,mcr_top,mcr_top/eco.tcl,$(top)/route.odb,$(top)/eco_func_slow.odb) && \
-	  MODE=func CORNER=slow REPAIRS="design setup hold" SPEF=$(top)/eco_func_slow.odb.spef \
+	  MODE=func CORNER=slow REPAIRS="design setup late_nets slow_nets hold" SPEF=$(top)/eco_func_slow.odb.spef \
 	    $(call openroad,mcr_top,mcr_top/eco.tcl,$(top)/eco_func_slow.odb,$(top)/eco_func_slow2.odb) && \
-	  MODE=func CORNER=slow REPAIRS="late_nets slow_nets hold" SPEF=$(top)/eco_func_slow2.odb.spef \
-	    $(call openroad,mcr_top,mcr_top/eco.tcl,$(top)/eco_func_slow2.odb,$(top)/eco_func_slow3.odb) && \
-	  MODE=func CORNER=fast REPAIRS="hold" SPEF=$(top)/eco_func_slow3.odb.spef \
-	    $(call openroad,mcr_top,mcr_top/eco.tcl,$(top)/eco_func_slow3.odb,$(top)/eco_func_fast.odb) && \
+	  MODE=func CORNER=fast REPAIRS="far_sinks hold" SPEF=$(top)/eco_func_slow2.odb.spef \
+	    $(call openroad,mcr_top,mcr_top/eco.tcl,$(top)/eco_func_slow2.odb,$(top)/eco_func_fast.odb) && \
 	  MODE=shift CORNER=fast REPAIRS="hold" SPEF=$(top)/eco_func_fast.odb.spef \
 	    $(call openroad,mcr_top,mcr_top/eco.tcl,$(top)/eco_func_fast.odb,$(top)/eco_shift_fast.odb) && \
 	  MODE=func CORNER=slow REPAIRS="late_nets slow_nets hold" SPEF=$(top)/eco_shift_fast.odb.spef \
-	    $(call openroad,mcr_top,mcr_top/eco.tcl,$(top)/eco_shift_fast.odb,$(top)/eco_hold_slow.odb) && \
-	  MODE=shift CORNER=slow REPAIRS="hold" SPEF=$(top)/eco_hold_slow.odb.spef \
-	    $(call openroad,mcr_top,mcr_top/eco.tcl,$(top)/eco_hold_slow.odb,$(top)/eco.odb))
+	    $(call openroad,mcr_top,mcr_top/eco.tcl,$(top)/eco_shift_fast.odb,$(top)/eco.odb))
 
 # Final database, netlist, DEF, abstract and parasitics, and the GDS with the partition's GDS
 # merged in. The SRAMs have no layout in the kit and stay empty cells.

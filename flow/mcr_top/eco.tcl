@@ -1,7 +1,16 @@
 # ECO on the routed top, one mode and one corner a session, on the parasitics extracted from
-# its input. REPAIRS lists what the session does, in this order:
+# its input. A session does not load two corners: with the slow and the fast corner loaded,
+# x1's clk_half took the fast corner's latency up to its divider at the slow corner too (208.1
+# ps for 481.3 ps at the divider's mux), which read hold at SS -263.2 ps and 1,040 ns in all
+# where one corner alone reads +35.2 ps. A hold repair at the fast corner therefore guards
+# setup at SS by a derate of the late data delays (hold_setup_derate, flow/mcr_top/eco_settings.tcl).
+# REPAIRS lists what the session does, in this order:
+#   hold_buffers  the hold buffers on the failing setup paths removed
+#              (flow/mcr_top/clock_sinks.tcl), for hold repair to place again
 #   port_skew  each clk_core port register moved to the nearest leaf whose arrival is near the mean
 #   clock_leaves  a clk_core leaf whose sinks arrive late fed one level earlier
+#   far_sinks  a register clock pin over clock_sink_slew_ps of slew moved to a nearer leaf
+#              that arrives with it, or given a buffer of its own (flow/mcr_top/clock_sinks.tcl)
 #   design     slew and capacitance
 #   setup      setup
 #   late_nets  on the failing setup paths, loads behind long wires fed by a buffer midway
@@ -26,7 +35,7 @@ set_dont_use {SDFHx1_ASAP7_75t_L SDFHx1_ASAP7_75t_SL}
 set reports [file rootname $::env(OUTPUT)]
 set repairs $::env(REPAIRS)
 foreach repair $repairs {
-  if {$repair ni {port_skew clock_leaves design setup late_nets slow_nets hold}} {
+  if {$repair ni {hold_buffers port_skew clock_leaves far_sinks design setup late_nets slow_nets hold}} {
     error "unknown repair $repair"
   }
 }
@@ -34,6 +43,8 @@ puts "eco: $::env(MODE) at the $::env(CORNER) corner: $repairs"
 
 source flow/mcr_top/eco_common.tcl
 source flow/mcr_top/slow_nets.tcl
+source flow/mcr_top/clock_sinks.tcl
+source flow/mcr_top/eco_settings.tcl
 
 read_spef $::env(SPEF)
 report_state before
@@ -59,6 +70,12 @@ proc arrival {pin} {
 }
 proc late_arrival {pin} {
   return [clock_late_arrival $pin clk_core]
+}
+
+if {"hold_buffers" in $repairs} {
+  foreach name [remove_hold_buffers $block] {
+    dict set touched_nets $name 1
+  }
 }
 
 if {"port_skew" in $repairs} {
@@ -237,6 +254,12 @@ if {"clock_leaves" in $repairs} {
   puts "clock_leaves: [llength $moves] leaves fed one level earlier"
 }
 
+if {"far_sinks" in $repairs} {
+  foreach name [move_far_sinks $block] {
+    dict set touched_nets $name 1
+  }
+}
+
 # A net that the repairs make has no extracted wire until it is routed, so the repairs size
 # its driver for a wire of none. On full12's first session a BUFx3 that the slew repair put
 # on a lane's net (bank_column[3].u_lane/wire32110) then drove 51 fF of routed wire at
@@ -273,6 +296,19 @@ if {"slow_nets" in $repairs} {
 }
 unset_dont_use $small_buffers
 if {"hold" in $repairs} {
+  # At the fast corner the late data delays (the constraints' 1.05 of on-chip variation is
+  # replaced, the memories keep their own) and the setup checks are scaled to stand in for
+  # the slow corner's, so that the hold repair does not buffer where setup at SS has no room
+  # (flow/mcr_top/eco_settings.tcl); hold takes the early delays, which stay as they are.
+  if {$::env(CORNER) eq "fast"} {
+    set_timing_derate -late -data -cell_delay $hold_setup_derate
+    set_timing_derate -late -data -net_delay $hold_setup_derate
+    set_timing_derate -late -cell_check $hold_setup_derate
+    puts "eco: late data delays and setup checks derated by $hold_setup_derate for the hold repair"
+    report_worst_slack -max
+  }
+  # The derate stays: the session times nothing after this, and its route and end run in
+  # processes of their own, which read the constraints anew.
   repair_timing -hold -hold_margin 8 -setup_margin $setup_margin_ps
 }
 

@@ -1,0 +1,23 @@
+# Settings of the top's ECO alone (flow/mcr_top/eco.tcl), apart from flow/mcr_top/settings.tcl
+# so that a change here reruns the ECO stage and not the stages before it.
+
+# A register clock pin over this slew at the session's corners moves to another leaf of the
+# register tree within this distance whose registers arrive within this time of its own, at
+# most this many onto one leaf (flow/mcr_top/clock_sinks.tcl). On x1's routed top every
+# register clock pin but one read 63.0 ps or less at SS, and those passed sign-off's 60 ps at
+# TT; the one at 156.6 ps read 145.5 ps at TT.
+set clock_sink_slew_ps 80
+set clock_sink_distance_um 40
+set clock_sink_arrival_ps 10
+set clock_sink_per_leaf 2
+# and a pin with no such leaf gets this buffer beside it (the tree's own cells are LVT)
+set clock_sink_buffer BUFx4_ASAP7_75t_L
+# The failing setup paths (one an endpoint) whose hold buffers hold_buffers removes
+set hold_buffer_paths 100
+# A hold repair at the fast corner sees setup with the late data delays and setup checks
+# scaled by this factor, in place of the slow corner that the session does not load. On x1f
+# (H3's database), over the 213 to 221 endpoints within 100 ps of failing setup at SS, setup
+# at FF so derated read, against SS, a median of -38.5 ps and at most +15.2 ps at 1.8, and a
+# median of -135.3 ps and at most -82.8 ps at 2.0: at 1.85 the guard errs to the safe side
+# but for a few ps, which the hold repair's setup margin covers.
+set hold_setup_derate 1.85
