@@ -37,23 +37,30 @@ $(top)/route.done: $(top)/global.done FORCE
 # had no wire when they were sized, with the long wires of the failing setup paths and the
 # slow nets split. Hold at the fast corner in func (with the far clock sinks) and in shift,
 # each with its setup guard, then the slow corner again in func with the long wires and slow
-# nets. On x1 by hand (run record: ECO processes) the sessions read setup -76.1, -21.1 and
-# -18.3 ps at SS after the first three routes; the hold sessions at FF without the guard took
-# a clk_half path to -52.9 ps. clock_leaves, which moved 117 leaves on x1 and made its worst
-# path, is left to sessions that name it. The chain's own text is an input, so that a change
-# to it reruns the stage.
-$(top)/eco.done: $(top)/route.done FORCE
-	$(call stage,mcr_top,eco,$< flow/top_backend.mk flow/mcr_top/eco.tcl flow/mcr_top/eco_common.tcl flow/mcr_top/eco_route.tcl flow/mcr_top/eco_settings.tcl flow/mcr_top/slow_nets.tcl flow/mcr_top/clock_sinks.tcl flow/clock_arrival.tcl $(top_inputs) constraints/mcr_top_shift.sdc,$(top)/eco.odb,\
-	  MODE=func CORNER=slow REPAIRS="port_skew design setup hold" SPEF=$(top)/route.odb.spef \
-	    $(call openroad,mcr_top,mcr_top/eco.tcl,$(top)/route.odb,$(top)/eco_func_slow.odb) && \
-	  MODE=func CORNER=slow REPAIRS="design setup late_nets slow_nets hold" SPEF=$(top)/eco_func_slow.odb.spef \
-	    $(call openroad,mcr_top,mcr_top/eco.tcl,$(top)/eco_func_slow.odb,$(top)/eco_func_slow2.odb) && \
-	  MODE=func CORNER=fast REPAIRS="far_sinks hold" SPEF=$(top)/eco_func_slow2.odb.spef \
-	    $(call openroad,mcr_top,mcr_top/eco.tcl,$(top)/eco_func_slow2.odb,$(top)/eco_func_fast.odb) && \
-	  MODE=shift CORNER=fast REPAIRS="hold" SPEF=$(top)/eco_func_fast.odb.spef \
-	    $(call openroad,mcr_top,mcr_top/eco.tcl,$(top)/eco_func_fast.odb,$(top)/eco_shift_fast.odb) && \
-	  MODE=func CORNER=slow REPAIRS="late_nets slow_nets hold" SPEF=$(top)/eco_shift_fast.odb.spef \
-	    $(call openroad,mcr_top,mcr_top/eco.tcl,$(top)/eco_shift_fast.odb,$(top)/eco.odb))
+# nets. On x1 by hand (run records: ECO processes, hold guard) the sessions read setup -76.1,
+# -21.1 and -18.3 ps at SS after the first three routes; the hold sessions at FF without the
+# guard took a clk_half path to -52.9 ps. clock_leaves, which moved 117 leaves on x1 and made
+# its worst path, is left to sessions that name it.
+# Each session is a stage of its own, whose mode, corner and repairs count as its inputs, so
+# that a build stopped in the chain goes on from the last session that ended.
+eco_inputs := flow/mcr_top/eco.tcl flow/mcr_top/eco_common.tcl flow/mcr_top/eco_route.tcl \
+	flow/mcr_top/eco_settings.tcl flow/mcr_top/slow_nets.tcl flow/mcr_top/clock_sinks.tcl \
+	flow/clock_arrival.tcl $(top_inputs) constraints/mcr_top_shift.sdc
+# arguments: stage, mode, corner, repairs, input database, output database
+eco_session = $(call stage,mcr_top,$(1),$< $(eco_inputs),$(6),\
+	MODE=$(2) CORNER=$(3) REPAIRS="$(4)" SPEF=$(5).spef $(call openroad,mcr_top,mcr_top/eco.tcl,$(5),$(6)),\
+	$(2) $(3) $(4))
+
+$(top)/eco1.done: $(top)/route.done FORCE
+	$(call eco_session,eco1,func,slow,port_skew design setup hold,$(top)/route.odb,$(top)/eco_func_slow.odb)
+$(top)/eco2.done: $(top)/eco1.done FORCE
+	$(call eco_session,eco2,func,slow,design setup late_nets slow_nets hold,$(top)/eco_func_slow.odb,$(top)/eco_func_slow2.odb)
+$(top)/eco3.done: $(top)/eco2.done FORCE
+	$(call eco_session,eco3,func,fast,far_sinks hold,$(top)/eco_func_slow2.odb,$(top)/eco_func_fast.odb)
+$(top)/eco4.done: $(top)/eco3.done FORCE
+	$(call eco_session,eco4,shift,fast,hold,$(top)/eco_func_fast.odb,$(top)/eco_shift_fast.odb)
+$(top)/eco.done: $(top)/eco4.done FORCE
+	$(call eco_session,eco,func,slow,late_nets slow_nets hold,$(top)/eco_shift_fast.odb,$(top)/eco.odb)
 
 # Final database, netlist, DEF, abstract and parasitics, and the GDS with the partition's GDS
 # merged in. The SRAMs have no layout in the kit and stay empty cells.
