@@ -309,7 +309,8 @@ if {"hold" in $repairs} {
   }
   # The derate stays: the session times nothing after this, and its route and end run in
   # processes of their own, which read the constraints anew.
-  repair_timing -hold -hold_margin 8 -setup_margin $setup_margin_ps
+  repair_timing -hold -hold_margin [expr {$::env(CORNER) eq "fast" ? $hold_margin_fast_ps : $hold_margin_slow_ps}] \
+    -setup_margin $setup_margin_ps
 }
 
 # New and resized cells. A cell swapped to another threshold voltage of the same size keeps

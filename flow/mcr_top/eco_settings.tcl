@@ -21,3 +21,10 @@ set hold_buffer_paths 100
 # median of -135.3 ps and at most -82.8 ps at 2.0: at 1.85 the guard errs to the safe side
 # but for a few ps, which the hold repair's setup margin covers.
 set hold_setup_derate 1.85
+# Hold margins of the repair, at the slow and at the fast corner. On x1's hand chain (build
+# x1h) sign-off read hold at FF 8.6 ps below the ECO's own extraction at one input port's
+# register (scan_in[3], -0.4 ps against +8.15 ps), whose clock pin hangs 48.6 um from its leaf,
+# and one endpoint (u_port7/rd_data[60]) stayed at -5.3 ps that the repair, at a margin of 8
+# ps, took for +8.1 ps; a session at FF repairs to 15 ps.
+set hold_margin_slow_ps 8
+set hold_margin_fast_ps 15
