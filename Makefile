@@ -16,7 +16,7 @@ all: place-mcr_top
 # arguments: level, stage, input files, output, command, and text that counts as an input too
 define stage
 	@mkdir -p $(BUILD)/$(1)/logs $(dir $(4))
-	@hash=$$($(if $(6),(sha1sum $(3); echo '$(6)'),sha1sum $(3)) | sha1sum | cut -c1-40); \
+	@hash=$$( $(if $(6),(sha1sum $(3); echo '$(6)'),sha1sum $(3)) | sha1sum | cut -c1-40); \
 	if [ -f $(4) ] && [ "$$(cat $(BUILD)/$(1)/$(2).done 2>/dev/null)" = "$$hash" ]; then exit 0; fi; \
 	rm -f $(BUILD)/$(1)/$(2).done; \
 	echo "$(1) $(2)"; \
