@@ -80,3 +80,9 @@ date,level,stage,build,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_a
 2026-12-27,mcr_top,sign-off,x1g (H2's database through the final stage),-53.4,-173.4,-5.1,,0,,,2026-12-27-eco-processes.rst (SIGNOFF FAIL: levels and record fail on the hand build; OPEN on slack; electrical with 12 slew pins at SS and the port_buffers 'tool:' row; clocks with one clock pin at 146.0 ps at TT; DRC; LVS; routing; IR; gate-level; RTL and mutants pass)
 2026-12-27,mcr_top,eco,x1 session H3 (late_nets slow_nets hold in func at SS; route run again after a stop at a pin),-52.88,-148.41,35.23,,0,,,2026-12-27-eco-processes.rst (on the session's extraction at SS)
 2026-12-27,mcr_top,sign-off,x1f (H3's database through the final stage; slack electrical clocks routing),-52.9,-148.4,-5.2,,,,,2026-12-27-eco-processes.rst (SIGNOFF PARTIAL: slew passes at every corner; setup at 11 endpoints; hold at FF; port_buffers 'tool:' row)
+2026-12-27,mcr_top,eco,x1 session H4 (hold_buffers far_sinks in func at SS; 11 hold buffers removed; no leaf near the far clock sink),-12.15,-12.15,35.23,,0,,,2026-12-27-hold-guard.rst (on the session's extraction at SS)
+2026-12-27,mcr_top,eco,x1 session H5 (far_sinks hold in func at FF with the setup guard; the far clock sink buffered),,,8.15,,0,,,2026-12-27-hold-guard.rst (on the session's extraction at FF; -15.9 ps before)
+2026-12-27,mcr_top,eco,x1 session H6 (hold in shift at FF with the setup guard),,,-5.30,,0,,,2026-12-27-hold-guard.rst (on the session's extraction at FF; -5.15 ps before; the repair read +8.1 ps)
+2026-12-27,mcr_top,eco,full14 session eco1 (port_skew design setup hold in func at SS),-28.66,-224.30,-3.33,,0,,,2026-12-27-hold-guard.rst (clean clone; on the session's extraction at SS; -33.41 ps and -51.14 ps before)
+2026-12-27,mcr_top,sign-off,x1h (H6's database through the final stage; whole run),-10.0,-10.0,-5.3,,0,6195.3,,2026-12-27-hold-guard.rst (SIGNOFF FAIL: clocks only on its pending row for the clock slew (removed) and record on an earlier build's figures; OPEN on slack and on the port_buffers 'tool:' row; levels; slew; DRC; LVS; routing; IR; gate-level; RTL and mutants pass)
+2026-12-27,mcr_top,eco,full14 session eco2 (design setup late_nets slow_nets hold in func at SS; route run again after a stop at a pin),10.33,0.00,12.86,,0,,,2026-12-27-hold-guard.rst (clean clone; on the session's extraction at SS)

@@ -12,10 +12,10 @@ register block.
 
 ![mcr_top routed, M1 to M7: partitions on the south edge, bank pairs from both ends and the group table in the north band](runs/mcr_top-final.png)
 
-The picture is x1f's routed top (x1 after the hand ECO sessions of
-`runs/2026-12-27-eco-processes.rst`, defined under Targets and results), drawn by
-`flow/gds_picture.py` from the GDS that the final stage's commands made of that database by
-hand.
+The picture is x1h's routed top (x1 after the hand ECO sessions of
+`runs/2026-12-27-eco-processes.rst` and `runs/2026-12-27-hold-guard.rst`, defined under
+Targets and results), drawn by `flow/gds_picture.py` from the GDS that the final stage's
+commands made of that database by hand.
 
 The design is **not signed off**. In the second whole build (the second floorplan, build
 `build/s6`, recorded in `runs/2026-12-25-second-floorplan.rst`) the partition ends SIGNOFF
@@ -107,6 +107,23 @@ After a last session at SS with the long wires and slow nets (H3), sign-off on `
 setup, hold and clock misses (setup -52.9 ps at 11 endpoints, hold -0.4 ps and -5.2 ps at
 FF).
 
+On `x1` (`runs/2026-12-27-hold-guard.rst`) three more hand sessions took x1f on: the new
+step `hold_buffers` removed the 11 hold buffers on the failing setup paths at SS (H4, setup
+-52.9 ps to -12.2 ps), and hold at FF was repaired again in func and in shift with a setup
+guard (H5, H6): with the slow corner loaded beside the fast one, `clk_half` took the fast
+corner's latency up to its divider at SS too (hold at SS -263.2 ps where SS alone reads +35.2
+ps), so a hold session keeps one corner and sees setup through a derate of its late data
+delays (1.85, calibrated against SS on x1f's near-critical endpoints). The new step
+`far_sinks` gave the register whose clock pin read 145.5 ps of slew at TT a buffer of its
+own. Sign-off on H6's database (`x1h`, in full) is SIGNOFF FAIL with 25 checks passing, the
+partition's `levels` among them: clocks failed only on the pending row for the clock slew,
+which it asked to remove (done), `record` on the recorded figures of an earlier build; it is
+OPEN on slack (setup -10.0 ps at one endpoint, hold -0.4 ps and -5.3 ps at FF) and on the
+`port_buffers` 'tool:' row, and passes slew, DRC, LVS, routing, IR, the gate-level runs,
+equivalence, RTL and mutants. The ECO's two unexplained Tcl
+errors of the previous record came from editing its script while it ran. The ECO's chain
+is now five sessions, each a make stage of its own, and a clean build (`full14`) runs it.
+
 ## Targets and results
 
 Figures marked (est.) rest on the typical-only SRAM models or on placement parasitics.
@@ -138,7 +155,10 @@ without a GDS and judged by `signoff run --only electrical` (`runs/2026-12-27-la
 (E1b and E1c at SS, hold at FF in func and shift; x1f also the long wires, slow nets and hold
 at SS), each taken through the final stage by hand and judged by sign-off 1.6d: x1g in
 full, x1f with `--only slack,electrical,clocks,routing`; the scripts are those of the commit
-that adds that record.
+that adds that record. "x1h" is x1f after the hand sessions H4 to H6 of
+`runs/2026-12-27-hold-guard.rst` (the ECO scripts of commit 7b4750b), taken through the final
+stage by hand and judged by sign-off 1.6d in full, with the partition's sign-off report of
+the clean build `full14`, whose partition database is the same file as full12's.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -153,20 +173,20 @@ that adds that record.
 | top rows before the tree, every region | 45% | 37.1% worst (gap of bank pair 4), centre space 31.4% | second floorplan, own layout check |
 | partition sign-off | SIGNOFF PASS | PASS, 27 checks: setup +18.6 ps (SS), hold +5.7 ps (FF, shift), DRC and LVS clean | second floorplan; s8 (run again); full9, full11 and full12 (clean clones, 26 checks) |
 | partition power and IR drop | 1.0% drop | 11.12 mW, 0.20% | second floorplan |
-| top sign-off | SIGNOFF PASS | x1g: SIGNOFF FAIL, 25 checks passing (DRC, LVS, routing, IR, power, gate-level 24 of 24, equivalence, RTL and mutants among them); OPEN on slack (setup -53.4 ps at 13 endpoints, hold -0.2 ps and -5.1 ps at FF), electrical (12 slew pins at SS, the 'tool:' row of `port_buffers`) and clocks (one pin's clock slew 146.0 ps at TT); failed `levels` (the partition's sign-off report is full12's, from before the top's scan-port RTL change) and `record` (figures of an earlier build in `runs/signoff.csv`). x1f (four groups): slack OPEN (setup -52.9 ps at 11 endpoints, hold -0.4 ps and -5.2 ps at FF), slew passing at every corner, routing passing, the same clock pin at 145.5 ps (miss). s9h: FAIL on clocks (clock slew 125.4 ps at TT at the three port registers that the ECO moved 130 um to a leaf at the late tree's mean) and OPEN on slack (16 timing endpoints, all at the scan ports' crossings into and out of the partitions) and electrical (9 slew pins, and the 'tool:' row of `port_buffers`); 26 checks pass, routing, DRC, LVS, IR and the gate-level runs among them (miss) | x1g; x1f; s9h (s8: OPEN on 286 setup endpoints and 873 slew pins, clocks passing) |
+| top sign-off | SIGNOFF PASS | x1h: SIGNOFF FAIL, 25 checks passing (`levels`, DRC, LVS, routing, IR, power, gate-level 24 of 24, equivalence, RTL and mutants among them); failed `clocks` only on its pending row for the clock slew, which it asked to remove (removed), and `record` (figures of an earlier build in `runs/signoff.csv`); OPEN on slack (setup -10.0 ps at one endpoint, hold -0.4 ps and -5.3 ps at FF) and on the 'tool:' row of `port_buffers`. x1g: SIGNOFF FAIL, 25 checks passing; OPEN on slack (setup -53.4 ps at 13 endpoints), electrical (12 slew pins) and clocks (one pin's clock slew 146.0 ps at TT); failed `levels` (full12's partition report) and `record`. s9h: FAIL on clocks and OPEN on slack and electrical (miss) | x1h; x1g; s9h (s8: OPEN on 286 setup endpoints and 873 slew pins, clocks passing) |
 | top global route | no overflow at the platform's adjustment, or one argued from pin access | none, 25% on M2 to M5 and 0 on M6 and M7, where no pin lies | second floorplan, global stage |
-| top setup, global route and routed | 0 | second floorplan: -228.2 ps before repair and -30.0 ps after on the platform's layer values (-108.9 ps on the top's own), -118.2 ps routed, -118.1 ps after the ECO at 286 endpoints. With the repairs on the top's own layer values: -124.8 ps after repair, -86.5 ps routed; after the ECO with slew and setup repair -66.8 ps at 8 endpoints (scan_in[7] into u_port7) and -33.0 ps at the output `scan_out[6]` (SS, miss). With the exit register: -138.8 ps after repair at global route, -77.0 ps routed, -153.6 ps after the first ECO session. With both scan ports registered: -74.8 ps after repair at global route, -33.4 ps routed at 4 endpoints before any ECO, -37.7 ps after the first ECO session and -76.1 ps after the same session without `clock_leaves` (miss). Global route by layer resistance: -131.1 ps before the repairs, against -427.2 ps (its repairs stopped with GRT-0183; not in the flow). x1's later sessions at SS: -21.1 ps (E1b), -18.3 ps (E1c), the lanes then meeting setup once `late_nets` split their long wires; in sign-off after the hold sessions at FF, -53.4 ps (x1g) and -52.9 ps at 11 endpoints (x1f), all from two `clk_half` registers of the register interface into the group-table SRAMs and register-block flops through the FF sessions' hold buffers (miss) | second floorplan; s8; full9; s9h; full12; x1; x1 E1 and the global-route trials (`runs/2026-12-27-layer-resistance.rst`); x1g, x1f |
-| top hold, routed | 0 | x1f sign-off: -0.4 ps at FF in func (2 endpoints, `scan_in[3]` into its port register) and -5.2 ps at FF in shift (12 endpoints, port column 7 into `u_port7`), passing at SS and TT (miss). s9h sign-off: -17.4 ps at FF in func and -19.7 ps in shift at 4 endpoints each (scan_in[3] into u_port3), passing at SS and TT (miss); s8 sign-off passed at every corner in both modes (+7.8 ps FF). Flat: s9h -5.5 ps func FF and -37.7 ps shift FF; s8 -0.9 ps and -32.5 ps (547 endpoints, the top's registers into the partitions, which sign-off's model does not carry) | x1f; s9h; s8 |
+| top setup, global route and routed | 0 | second floorplan: -228.2 ps before repair and -30.0 ps after on the platform's layer values (-108.9 ps on the top's own), -118.2 ps routed, -118.1 ps after the ECO at 286 endpoints. With the repairs on the top's own layer values: -124.8 ps after repair, -86.5 ps routed; after the ECO with slew and setup repair -66.8 ps at 8 endpoints (scan_in[7] into u_port7) and -33.0 ps at the output `scan_out[6]` (SS, miss). With the exit register: -138.8 ps after repair at global route, -77.0 ps routed, -153.6 ps after the first ECO session. With both scan ports registered: -74.8 ps after repair at global route, -33.4 ps routed at 4 endpoints before any ECO, -37.7 ps after the first ECO session and -76.1 ps after the same session without `clock_leaves` (miss). Global route by layer resistance: -131.1 ps before the repairs, against -427.2 ps (its repairs stopped with GRT-0183; not in the flow). x1's later sessions at SS: -21.1 ps (E1b), -18.3 ps (E1c), the lanes then meeting setup once `late_nets` split their long wires; in sign-off after the hold sessions at FF, -53.4 ps (x1g) and -52.9 ps at 11 endpoints (x1f), all from two `clk_half` registers of the register interface into the group-table SRAMs and register-block flops through the FF sessions' hold buffers; with those buffers removed and hold at FF repaired again under the setup guard, -10.0 ps at one endpoint (x1h, the other register of the pair). The clean build full14's first ECO session: -33.4 ps before, -28.7 ps after its route (miss) | second floorplan; s8; full9; s9h; full12; x1; x1 E1 and the global-route trials (`runs/2026-12-27-layer-resistance.rst`); x1g, x1f, x1h; full14 |
+| top hold, routed | 0 | x1h sign-off: -0.4 ps at FF in func (2 endpoints, `scan_in[3]` into its port register) and -5.3 ps at FF in shift (7 endpoints, port column 7 into `u_port7`), passing at SS and TT (miss); x1f: -0.4 ps and -5.2 ps (12 endpoints). s9h sign-off: -17.4 ps at FF in func and -19.7 ps in shift at 4 endpoints each (scan_in[3] into u_port3), passing at SS and TT (miss); s8 sign-off passed at every corner in both modes (+7.8 ps FF). Flat: s9h -5.5 ps func FF and -37.7 ps shift FF; s8 -0.9 ps and -32.5 ps (547 endpoints, the top's registers into the partitions, which sign-off's model does not carry) | x1h; x1f; s9h; s8 |
 | top detailed route, DRC, LVS | no violation | 0 violations after the router's stock iterations; DRC 0 markers; LVS clean | second floorplan; full9 and every ECO session of s9h; s9h sign-off; every ECO session of x1 this record names, and x1g sign-off (DRC, LVS, routing) (`runs/2026-12-27-eco-processes.rst`) |
 | top static IR drop | 2% | 1.31% | second floorplan |
-| slew | 320 ps | x1f: none over at any corner in either mode (met). s9h: 9 pins over at SS, 331 ps worst on one net of a lane in bank column 0 (miss); 873 pins on the second floorplan's repairs; x1 after the ECO session E1: 43 pins at SS, 471.9 ps worst behind a BUFx3 of synthesis on 41 fF of lane wire | x1f; s9h; s8; x1 E1 (`signoff run --only electrical`) |
-| a buffer at every port | sign-off's `port_buffers` | 4,200 MAC ports flagged at the top, which meet only their partition's pin; each meets a buffer inside the partition (own `port_buffers` check passes; 'tool:' row, the same with sign-off 1.6d) | s6m; s8; x1 E1; x1g; x1f |
+| slew | 320 ps | x1f and x1h: none over at any corner in either mode (met). s9h: 9 pins over at SS, 331 ps worst on one net of a lane in bank column 0 (miss); 873 pins on the second floorplan's repairs; x1 after the ECO session E1: 43 pins at SS, 471.9 ps worst behind a BUFx3 of synthesis on 41 fF of lane wire | x1f; s9h; s8; x1 E1 (`signoff run --only electrical`) |
+| a buffer at every port | sign-off's `port_buffers` | 4,200 MAC ports flagged at the top, which meet only their partition's pin; each meets a buffer inside the partition (own `port_buffers` check passes; 'tool:' row, the same with sign-off 1.6d) | s6m; s8; x1 E1; x1g; x1f; x1h |
 | `clk_core` insertion, flat | 600 ps | 617.5 ps (SS, miss; 631.9 ps before the ECO fed the latest leaves one level earlier); s9h 735.1 ps, its tree balanced about 95 ps late by the balance fault now fixed | s8, flat timing; s9h |
 | insertion of the divided clocks, flat | 700 ps | `clk_mac` 619.2 to 636.3 ps, `clk_half` 582.2 ps (SS) | s8, flat timing |
 | skew in a domain | 100 ps | flat `clk_core` 96.8 ps at SS and 83.3 ps at FF without the nine divider registers, as the specification takes it (112.4 ps at SS before the ECO); `clk_mac` 19.5 ps, `clk_half` 6.2 ps; partition alone 209 ps in sign-off with its divider | s8, flat timing; partition sign-off |
 | skew between `clk_core` and a divided clock at crossings | 50 ps | `clk_mac` 38.9 ps (SS) and 31.0 ps (FF) in each partition; `clk_half` 40.3 ps and 38.7 ps (flat timing's pairs: 38.4 ps and 37.7 ps); s9h: partitions the same, `clk_half` 79.6 ps at SS (miss, late tree) | s8, `make crossing-skew` and flat timing; s9h |
 | port registers from the mean arrival | 47 ps in sign-off | partition 36.2 ps; top 6.8 ps at SS after the ECO moved three registers (74.5 ps before, at `u_reset` and the two `clk_half` phase registers) | s8 (s6m before the ECO) |
-| clock slew | 60 ps | partition 44.8 ps, top 43.1 ps (TT) | second floorplan; s8 |
+| clock slew | 60 ps | partition 44.8 ps, top 43.1 ps (TT); x1h passes (the register at 145.5 ps on x1f buffered) | second floorplan; s8; x1h |
 | top scan chains | 8, through partition k | 8 chains of 4,743 or 4,744 flops pass the shift simulation of the final netlist; 10 top flops (the `clk_half` divider and the partitions' reset registers) stay off the chains | second floorplan, `make scan-test-mcr_top` |
 | SLVT share | 35% | 0% partition, 1.5% top (606 cells), 0.3% of the whole design | second floorplan, own layout check |
 | line and branch coverage | 90% | 99.7% and 99.6% in the partition; passes at the top | second floorplan |
@@ -202,7 +222,7 @@ command, which is the project's sign-off and is required. `make model` needs Deb
 | `make report-mcr_port report-mcr_top` | both levels through detailed placement, with timing, overflow and cut reports |
 | `make final-mcr_port scan-test-mcr_port` | the partition to GDS, netlist, SPEF, LEF and Liberty, and the scan shift simulation |
 | `make cts-mcr_top global-mcr_top route-mcr_top final-mcr_top` | the top's chains, trees and hold repair, global route with repair on its parasitics, detailed route and GDS, on the routed partition's views |
-| `make eco-mcr_top` | the top's ECO on its routed database, seven sessions: port registers moved to a leaf at the mean arrival, slew, setup (by sizing) and hold at SS, the same on that session's extraction, then the long wires of the failing setup paths and the slow nets split at SS, hold at FF in `func` and `shift`, the long wires, slow nets and hold at SS in `func`, hold at SS in `shift`; only the touched nets, and those of scan flops near a change, routed again, each route in an openroad process of its own, and the nets that the router's report names routed again while violations remain (up to three rounds); `clock_leaves` (late clock leaves fed one level earlier) runs only where a session names it |
+| `make eco-mcr_top` | the top's ECO on its routed database, five sessions, each a stage of its own: port registers moved to a leaf at the mean arrival, slew, setup (by sizing) and hold at SS; slew and setup again on that session's extraction with the long wires of the failing setup paths and the slow nets split; hold at FF in `func` (with the far clock sinks buffered) and in `shift`, each seeing setup through a derate of its late data delays; the long wires, slow nets and hold at SS in `func`; only the touched nets, and those of scan flops near a change, routed again, each route in an openroad process of its own, and the nets that the router's report names routed again while violations remain (up to three rounds); `clock_leaves` (late clock leaves fed one level earlier) and `hold_buffers` (the hold buffers on failing setup paths removed) run only where a session names them |
 | `make correlate-mcr_top BUILD=build/s6 RC_RUN=s6` | the top's wire capacitance per layer fitted on a routed top and its extraction, written to `flow/mcr_top/layer_rc.tcl` for the global route's repairs (run by hand, never in a build) |
 | `make correlate-clock-mcr_top BUILD=...` | clock arrivals and clock-net wires of a routed top: the tree stage's placement estimate against the route's extraction, by group of sinks and by kind of net (run by hand, never in a build) |
 | `make -j2 signoff` | both levels to GDS, `signoff run` on each, the own scripts with their failing cases, and the hand-off views |
@@ -263,15 +283,17 @@ Closed:
 
 Open:
 
-* The top's setup and hold after the ECO (x1f): setup -52.9 ps at SS at 11 endpoints, all
-  from two `clk_half` registers of the register interface into the group-table SRAMs' write
-  enables and register-block flops, through hold buffers that the hold sessions at FF put
-  there without seeing setup at SS; hold -0.4 ps at FF in func (2 endpoints) and -5.2 ps in
-  shift (12). The scan ports' crossings, the first miss on s9h, meet both since both scan
-  ports are registered (`mcr_scan_ports`). Not tried: hold sessions with the slow corner
-  loaded too, or a setup session after them.
-* Clock slew 145.5 ps at TT at one register, `bank_column[4].u_bank_column/_1378_`, which
-  the tree builder hung on a leaf 59 um away (x1e1, x1g, x1f).
+* The top's setup and hold after the hand ECO chain (x1h): setup -10.0 ps at SS at one
+  endpoint (`u_ctrl/u_axi/_492_`, a `clk_half` register, into a group-table SRAM's write
+  enable); hold -0.4 ps at FF in func (`scan_in[3]` into its port register, whose clock pin
+  hangs 48.6 um from its leaf; the ECO's own extraction read +8.15 ps) and -5.3 ps in shift
+  (7 endpoints from port column 7 into `u_port7`, one of which the hold repair took for
+  +8.1 ps and left unchanged). x1f's -52.9 ps at 11 endpoints, through hold buffers that the
+  sessions at FF had put there without seeing setup at SS, is gone with those buffers
+  (`hold_buffers`); hold sessions at FF now see setup through a derate of the late data
+  delays (`runs/2026-12-27-hold-guard.rst`), and repair hold to 15 ps. A session at FF in
+  shift sees setup in shift only, not the func setup of the same data paths; on x1h its 50
+  buffers cost no func endpoint.
 * The top's ECO repairs nets that it has just made as if they had no wire, since they have
   no extracted parasitics until they are routed: on x1 the first session read +10.1 ps on its
   estimate and -76.1 ps after its route (E1). A second session on its extraction read +11.0
@@ -281,16 +303,15 @@ Open:
   no longer matched their pins, so it now sizes only, and the new step `late_nets` splits the
   long wires of the failing setup paths; `late_nets` has not yet acted in a routed session
   (`runs/2026-12-27-eco-processes.rst`).
-* The ECO's session process ended twice (x1's H1 and H2) with `invalid command name "n""`
-  after its last step had written the database and extraction; the cause is not found.
 * The long nets have a quarter of their length on M2 and M3 (x1). A first global route by
   layer resistance took x1's setup before the repairs from -427.2 ps to -131.1 ps, but the
   repairs' incremental route then stopped with GRT-0183 in all four runs; the stage keeps
   the stock choice (`global_route_options` in `flow/mcr_top/settings.tcl`).
-* Slew: met on x1f, no pin over at any corner in either mode, after the ECO step
+* Slew: met on x1f and x1h, no pin over at any corner in either mode, after the ECO step
   `slow_nets` (a stronger driver or a buffer midway on nets whose routed wire is longer than
   `repair_design` sizes for) ran in two sessions (E1c, H3); E1's final stage had 43 pins over
-  at SS. Not yet from the make rule's chain or a whole build.
+  at SS. Clock slew: met on x1h (the one register at 145.5 ps on x1f now has a buffer of its
+  own, `far_sinks`). Neither yet from the make rule's chain or a whole build.
 * Clock slew at TT on s9h: 125.4 ps at the three port registers that the ECO's `port_skew`
   moved 130 um to a leaf at the late tree's mean. A register now moves only to a leaf at
   most 60 um away; on full11's tree none needed a move.
@@ -305,8 +326,8 @@ Open:
   any repair for them); on f11h the ECO's shift session read -31.3 ps before its repair
   and +0.19 ps on its own estimate after it, and was lost before its route ended.
 * Sign-off's `port_buffers` at the top counts the MAC ports, which meet a buffer inside the
-  partitions; a 'tool:' row (tried again with sign-off 1.6d, on s6p, on s9h and on x1 after
-  its ECO session E1), with
+  partitions; a 'tool:' row (tried again with sign-off 1.6d, on s6p, on s9h, on x1 after
+  its ECO session E1 and on x1g, x1f and x1h), with
   `checks/port_buffers.tcl` standing in.
 * No whole `make signoff` from a clean checkout has finished: `full9` was stopped by hand
   in the top's ECO stage (the late tree), `full11` stopped with an error there (its first
@@ -316,3 +337,9 @@ Open:
   about seven hours, longer than a working session: partition 55 minutes, the top to its
   route about two and a half hours, the ECO's five sessions about 40 minutes each, then
   the final stage, sign-off and the own scripts.
+  `full14` (`make -j2 RECORD=--record signoff` on a clean clone of commit 10dcc74, the top's
+  ECO from commit d776375, whose sessions are stages of their own) signed the partition off
+  again (PASS, the same figures) and routed the top with the same figures as x1 (setup -33.4
+  ps before any ECO); its first two ECO sessions read setup -28.7 ps and then +10.3 ps at SS,
+  hold +12.9 ps at SS. It was still in its ECO chain when this was written; its finished
+  stages stay in its cache folder, from which make goes on.
