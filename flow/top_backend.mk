@@ -35,9 +35,12 @@ $(top)/route.done: $(top)/global.done FORCE
 # func at the slow corner: the port registers moved to a leaf at the clock's mean arrival,
 # slew, setup and hold; slew and setup again on that session's extraction, since its new nets
 # had no wire when they were sized, with the long wires of the failing setup paths and the
-# slow nets split. Hold at the fast corner in func (with the far clock sinks) and in shift,
-# each with its setup guard, then the slow corner again in func with the long wires and slow
-# nets. On x1 by hand (run records: ECO processes, hold guard) the sessions read setup -76.1,
+# slow nets split, and the far clock sinks buffered. Hold at the fast corner in func and in
+# shift, each with its setup guard, then the slow corner again in func with the long wires
+# and slow nets. A far clock sink's buffer goes in at SS, so that the hold repair at FF
+# sees its clock routed: put in by the session at FF (full14), the buffer's clock arrived
+# 30 to 40 ps later once routed than that session's repair had taken it, and its register
+# missed hold at FF by 36.8 ps. On x1 by hand (run records: ECO processes, hold guard) the sessions read setup -76.1,
 # -21.1 and -18.3 ps at SS after the first three routes; the hold sessions at FF without the
 # guard took a clk_half path to -52.9 ps. clock_leaves, which moved 117 leaves on x1 and made
 # its worst path, is left to sessions that name it.
@@ -54,9 +57,9 @@ eco_session = $(call stage,mcr_top,$(1),$< $(eco_inputs),$(6),\
 $(top)/eco1.done: $(top)/route.done FORCE
 	$(call eco_session,eco1,func,slow,port_skew design setup hold,$(top)/route.odb,$(top)/eco_func_slow.odb)
 $(top)/eco2.done: $(top)/eco1.done FORCE
-	$(call eco_session,eco2,func,slow,design setup late_nets slow_nets hold,$(top)/eco_func_slow.odb,$(top)/eco_func_slow2.odb)
+	$(call eco_session,eco2,func,slow,far_sinks design setup late_nets slow_nets hold,$(top)/eco_func_slow.odb,$(top)/eco_func_slow2.odb)
 $(top)/eco3.done: $(top)/eco2.done FORCE
-	$(call eco_session,eco3,func,fast,far_sinks hold,$(top)/eco_func_slow2.odb,$(top)/eco_func_fast.odb)
+	$(call eco_session,eco3,func,fast,hold,$(top)/eco_func_slow2.odb,$(top)/eco_func_fast.odb)
 $(top)/eco4.done: $(top)/eco3.done FORCE
 	$(call eco_session,eco4,shift,fast,hold,$(top)/eco_func_fast.odb,$(top)/eco_shift_fast.odb)
 $(top)/eco.done: $(top)/eco4.done FORCE
