@@ -38,9 +38,9 @@ $(top)/route.done: $(top)/global.done FORCE
 # slow nets split, and the far clock sinks buffered. Hold at the fast corner in func and in
 # shift, each with its setup guard, then the slow corner again in func with the long wires
 # and slow nets. A far clock sink's buffer goes in at SS, so that the hold repair at FF
-# sees its clock routed: put in by the session at FF (full14), the buffer's clock arrived
-# 30 to 40 ps later once routed than that session's repair had taken it, and its register
-# missed hold at FF by 36.8 ps. On x1 by hand (run records: ECO processes, hold guard) the sessions read setup -76.1,
+# sees its clock routed: put in by the session at FF (full14), whose repair left every
+# endpoint at +15 ps on its own estimate, it made its register miss hold at FF by 36.8 ps
+# once routed, the clock arriving through 45.3 ps of wire before the buffer and 29.9 ps in it. On x1 by hand (run records: ECO processes, hold guard) the sessions read setup -76.1,
 # -21.1 and -18.3 ps at SS after the first three routes; the hold sessions at FF without the
 # guard took a clk_half path to -52.9 ps. clock_leaves, which moved 117 leaves on x1 and made
 # its worst path, is left to sessions that name it.

@@ -222,7 +222,7 @@ command, which is the project's sign-off and is required. `make model` needs Deb
 | `make report-mcr_port report-mcr_top` | both levels through detailed placement, with timing, overflow and cut reports |
 | `make final-mcr_port scan-test-mcr_port` | the partition to GDS, netlist, SPEF, LEF and Liberty, and the scan shift simulation |
 | `make cts-mcr_top global-mcr_top route-mcr_top final-mcr_top` | the top's chains, trees and hold repair, global route with repair on its parasitics, detailed route and GDS, on the routed partition's views |
-| `make eco-mcr_top` | the top's ECO on its routed database, five sessions, each a stage of its own: port registers moved to a leaf at the mean arrival, slew, setup (by sizing) and hold at SS; slew and setup again on that session's extraction with the long wires of the failing setup paths and the slow nets split; hold at FF in `func` (with the far clock sinks buffered) and in `shift`, each seeing setup through a derate of its late data delays; the long wires, slow nets and hold at SS in `func`; only the touched nets, and those of scan flops near a change, routed again, each route in an openroad process of its own, and the nets that the router's report names routed again while violations remain (up to three rounds); `clock_leaves` (late clock leaves fed one level earlier) and `hold_buffers` (the hold buffers on failing setup paths removed) run only where a session names them |
+| `make eco-mcr_top` | the top's ECO on its routed database, five sessions, each a stage of its own: port registers moved to a leaf at the mean arrival, slew, setup (by sizing) and hold at SS; slew and setup again on that session's extraction with the long wires of the failing setup paths and the slow nets split and the far clock sinks buffered; hold at FF in `func` and in `shift`, each seeing setup through a derate of its late data delays; the long wires, slow nets and hold at SS in `func`; only the touched nets, and those of scan flops near a change, routed again, each route in an openroad process of its own, and the nets that the router's report names routed again while violations remain (up to three rounds); `clock_leaves` (late clock leaves fed one level earlier) and `hold_buffers` (the hold buffers on failing setup paths removed) run only where a session names them |
 | `make correlate-mcr_top BUILD=build/s6 RC_RUN=s6` | the top's wire capacitance per layer fitted on a routed top and its extraction, written to `flow/mcr_top/layer_rc.tcl` for the global route's repairs (run by hand, never in a build) |
 | `make correlate-clock-mcr_top BUILD=...` | clock arrivals and clock-net wires of a routed top: the tree stage's placement estimate against the route's extraction, by group of sinks and by kind of net (run by hand, never in a build) |
 | `make -j2 signoff` | both levels to GDS, `signoff run` on each, the own scripts with their failing cases, and the hand-off views |
