@@ -166,5 +166,16 @@ started again on d776375; every stage before the ECO kept its hash. Partition: S
 the same file as full12's. Top: global route 2,805 s, detailed route clean; the ECO's first
 session read setup -33.41 ps and hold at SS -51.14 ps before (x1's figures) and -28.66 ps
 (TNS -224.3 ps) and -3.33 ps on its extraction (1,497 s); the second session (one stop at a
-pin, routed again) +10.33 ps and +12.86 ps (2,541 s). The build was still in its ECO chain
-when this record was written.
+pin, routed again) +10.33 ps and +12.86 ps (2,541 s). The third (hold at FF in func with
+``far_sinks``, 1,301 s) found hold -46.15 ps at 504 endpoints, buffered ``_1378_``'s clock pin
+(141.1 ps of slew at FF), and inserted 1,194 hold buffers under the guard (derated setup
+-159.1 ps), leaving every endpoint at +15.0 ps on its own estimate; the router cleared 11,310
+violations in seven iterations. On its extraction, hold at FF read -36.82 ps (TNS -66.9 ps)
+at two endpoints only, ``_1378_``'s scan and data inputs (-36.8 ps and -30.1 ps), while the
+next endpoint read +1.9 ps: the clock reached ``_1378_`` at 452.9 ps at FF through 45.3 ps of
+wire before its new buffer (136.4 ps of slew at the buffer's input) and 29.9 ps in it, which
+the repair, with no extracted wire on the changed clock net, had not seen. The fourth session
+was started and stopped: the chain now buffers far clock sinks in the second session, at SS,
+so that the hold repair at FF sees that clock routed (commit 62ec6d6), and make started again
+at the second session. The build was in that second session when this record was written;
+its finished stages stay in its cache folder, from which make goes on.

@@ -341,5 +341,8 @@ Open:
   ECO from commit d776375, whose sessions are stages of their own) signed the partition off
   again (PASS, the same figures) and routed the top with the same figures as x1 (setup -33.4
   ps before any ECO); its first two ECO sessions read setup -28.7 ps and then +10.3 ps at SS,
-  hold +12.9 ps at SS. It was still in its ECO chain when this was written; its finished
-  stages stay in its cache folder, from which make goes on.
+  hold +12.9 ps at SS. Its third (hold at FF) left hold at FF -36.8 ps at the one register
+  whose clock pin that session had buffered, whose routed clock its repair had not seen; the
+  chain now buffers far clock sinks in its second session, at SS, and make started again
+  there. It was in that session when this was written; its finished stages stay in its
+  cache folder, from which make goes on.
