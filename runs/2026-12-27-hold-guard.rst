@@ -7,8 +7,8 @@ hand ECO sessions of the run record "ECO processes") was still there. The sessio
 were started by hand with the make rule's command line (``MODE``, ``CORNER``, ``REPAIRS``,
 ``SPEF``), each on the database and extraction of the one before, at six threads, with the
 ECO scripts of commit 7b4750b run from a copy of the working tree that nothing edited while
-they ran. Beside them, the clean clone ``full14`` (commit 10dcc74, then 7b4750b for the
-top's ECO) was built by make; its state is at the end.
+they ran. Beside them, the clean clone ``full14`` (commit 10dcc74, then the commits named at the end
+for the top's ECO) was built by make; its state is at the end.
 
 What x1f left
 -------------
@@ -103,10 +103,11 @@ H6: hold at FF in shift with the guard
 buffers for 61 endpoints under the 8 ps margin (estimate +8.1 ps). The guard sees setup in
 shift, on the scan clock, whose slack is large; it does not see setup in func on the same
 data paths.
+
 On its extraction: hold -5.30 ps at FF in shift at one endpoint, ``u_port7/rd_data[60]``,
 whose path from ``port_column[7].u_column/_694_`` is the same cell for cell in H5 and H6:
 the repair's last line read +8.1 ps over all endpoints, yet it put no buffer on that path.
-Of the 61 cells that H6 added, most stand on the Q nets of port column registers, between
+Of the cells that H6 added, most stand on the Q nets of port column registers, between
 the register and the hold buffers of the earlier sessions, on the read-data paths into the
 partitions. 35 minutes.
 
