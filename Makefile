@@ -40,6 +40,11 @@ $(BUILD)/%/synth.done: FORCE
 	  $(call rtl_files,$*),$(BUILD)/$*/synth.v,LEVEL=$* BUILD_DIR=$(BUILD)/$* OUTPUT=$(BUILD)/$*/synth.v \
 	  RTL_FILES="$(call rtl_files,$*)" yosys -c flow/synth.tcl)
 
+# Both levels' synthesis unzip the kit's Liberty into one folder, $(BUILD)/kit, and in one CI
+# run the top's read a file that the partition's was writing ("Syntax error in liberty file
+# on line 1"), so the top's synthesis waits for the partition's.
+$(BUILD)/mcr_top/synth.done: | $(BUILD)/mcr_port/synth.done
+
 # Floorplan, with pins and tap cells. The top places the partition by its routed views, or by
 # its placed ones with PORT_VIEWS=views.
 PORT_VIEWS ?= final
