@@ -179,7 +179,7 @@ the clean build `full14`, whose partition database is the same file as full12's.
 | top hold, routed | 0 | x1h sign-off: -0.4 ps at FF in func (2 endpoints, `scan_in[3]` into its port register) and -5.3 ps at FF in shift (7 endpoints, port column 7 into `u_port7`), passing at SS and TT (miss); x1f: -0.4 ps and -5.2 ps (12 endpoints). s9h sign-off: -17.4 ps at FF in func and -19.7 ps in shift at 4 endpoints each (scan_in[3] into u_port3), passing at SS and TT (miss); s8 sign-off passed at every corner in both modes (+7.8 ps FF). Flat: s9h -5.5 ps func FF and -37.7 ps shift FF; s8 -0.9 ps and -32.5 ps (547 endpoints, the top's registers into the partitions, which sign-off's model does not carry) | x1h; x1f; s9h; s8 |
 | top detailed route, DRC, LVS | no violation | 0 violations after the router's stock iterations; DRC 0 markers; LVS clean | second floorplan; full9 and every ECO session of s9h; s9h sign-off; every ECO session of x1 this record names, and x1g sign-off (DRC, LVS, routing) (`runs/2026-12-27-eco-processes.rst`) |
 | top static IR drop | 2% | 1.31% | second floorplan |
-| slew | 320 ps | x1f and x1h: none over at any corner in either mode (met). s9h: 9 pins over at SS, 331 ps worst on one net of a lane in bank column 0 (miss); 873 pins on the second floorplan's repairs; x1 after the ECO session E1: 43 pins at SS, 471.9 ps worst behind a BUFx3 of synthesis on 41 fF of lane wire | x1f; s9h; s8; x1 E1 (`signoff run --only electrical`) |
+| slew | 320 ps | x1f and x1h: none over at any corner in either mode (met). s9h: 9 pins over at SS, 331 ps worst on one net of a lane in bank column 0 (miss); 873 pins on the second floorplan's repairs; x1 after the ECO session E1: 43 pins at SS, 471.9 ps worst behind a BUFx3 of synthesis on 41 fF of lane wire | x1f; x1h; s9h; s8; x1 E1 (`signoff run --only electrical`) |
 | a buffer at every port | sign-off's `port_buffers` | 4,200 MAC ports flagged at the top, which meet only their partition's pin; each meets a buffer inside the partition (own `port_buffers` check passes; 'tool:' row, the same with sign-off 1.6d) | s6m; s8; x1 E1; x1g; x1f; x1h |
 | `clk_core` insertion, flat | 600 ps | 617.5 ps (SS, miss; 631.9 ps before the ECO fed the latest leaves one level earlier); s9h 735.1 ps, its tree balanced about 95 ps late by the balance fault now fixed | s8, flat timing; s9h |
 | insertion of the divided clocks, flat | 700 ps | `clk_mac` 619.2 to 636.3 ps, `clk_half` 582.2 ps (SS) | s8, flat timing |
@@ -301,8 +301,9 @@ Open:
   from bank column 0 to port column 7, 84.8 ps of it on one net's wire. Setup repair that
   buffers, swaps pins or clones stopped three times with RSZ-0074 on nets whose global route
   no longer matched their pins, so it now sizes only, and the new step `late_nets` splits the
-  long wires of the failing setup paths; `late_nets` has not yet acted in a routed session
-  (`runs/2026-12-27-eco-processes.rst`).
+  long wires of the failing setup paths, which took the lanes to setup met on x1 (H3) and split
+  one lane net in full14's second session, after which that session read +10.3 ps
+  (`runs/2026-12-27-eco-processes.rst`, `runs/2026-12-27-hold-guard.rst`).
 * The long nets have a quarter of their length on M2 and M3 (x1). A first global route by
   layer resistance took x1's setup before the repairs from -427.2 ps to -131.1 ps, but the
   repairs' incremental route then stopped with GRT-0183 in all four runs; the stage keeps
