@@ -180,3 +180,13 @@ was started and stopped: the chain now buffers far clock sinks in the second ses
 so that the hold repair at FF sees that clock routed (commit 62ec6d6), and make started again
 at the second session. The build was in that second session when this record was written;
 its finished stages stay in its cache folder, from which make goes on.
+
+CI
+--
+
+``.ci/run`` with an empty HOME on a clean clone passed on commit d776375. On commit 16b2b8e
+it failed in synthesis: the top's Yosys read ``build/kit/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib``
+("Syntax error in liberty file on line 1") while the partition's synthesis, run beside it by
+``make -j4``, was writing that file, since both unzip the kit's Liberty into the one folder.
+The top's synthesis now waits for the partition's (commit 07e2997); no stage's inputs
+changed.
