@@ -178,8 +178,12 @@ wire before its new buffer (136.4 ps of slew at the buffer's input) and 29.9 ps 
 the repair, with no extracted wire on the changed clock net, had not seen. The fourth session
 was started and stopped: the chain now buffers far clock sinks in the second session, at SS,
 so that the hold repair at FF sees that clock routed (commit 62ec6d6), and make started again
-at the second session. The build was in that second session when this record was written;
-its finished stages stay in its cache folder, from which make goes on.
+at the second session. That session, now with ``far_sinks`` (``_1378_`` at 157.4 ps of slew at
+SS, buffered), read setup +11.71 ps and hold at SS -12.63 ps (TNS -22.6 ps) on its extraction
+(2,583 s, one stop at a pin): the buffer's routed clock is later than the session's repair
+took it at SS too, and the chain's last session repairs hold at SS. The build was in its
+third session when this record was written; its finished stages stay in its cache folder,
+from which make goes on.
 
 CI
 --

@@ -87,3 +87,4 @@ date,level,stage,build,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_a
 2026-12-27,mcr_top,sign-off,x1h (H6's database through the final stage; whole run),-10.0,-10.0,-5.3,,0,6195.3,,2026-12-27-hold-guard.rst (SIGNOFF FAIL: clocks only on its pending row for the clock slew (removed) and record on an earlier build's figures; OPEN on slack and on the port_buffers 'tool:' row; levels; slew; DRC; LVS; routing; IR; gate-level; RTL and mutants pass)
 2026-12-27,mcr_top,eco,full14 session eco2 (design setup late_nets slow_nets hold in func at SS; route run again after a stop at a pin),10.33,0.00,12.86,,0,,,2026-12-27-hold-guard.rst (clean clone; on the session's extraction at SS)
 2026-12-27,mcr_top,eco,full14 session eco3 (far_sinks hold in func at FF with the setup guard; 1194 hold buffers),,,-36.82,,0,,,2026-12-27-hold-guard.rst (clean clone; on the session's extraction at FF; -46.15 ps before; both misses at the far clock sink's register; the chain then changed and make started again at the second session)
+2026-12-27,mcr_top,eco,full14 session eco2 again (far_sinks design setup late_nets slow_nets hold in func at SS; route run again after a stop at a pin),11.71,0.00,-12.63,,0,,,2026-12-27-hold-guard.rst (clean clone; on the session's extraction at SS; the far clock sink's register)

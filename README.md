@@ -345,5 +345,6 @@ Open:
   hold +12.9 ps at SS. Its third (hold at FF) left hold at FF -36.8 ps at the one register
   whose clock pin that session had buffered, whose routed clock its repair had not seen; the
   chain now buffers far clock sinks in its second session, at SS, and make started again
-  there. It was in that session when this was written; its finished stages stay in its
-  cache folder, from which make goes on.
+  there: setup +11.7 ps and hold at SS -12.6 ps (that register, repaired by the chain's last
+  session at SS). It was in its third session when this was written; its finished stages
+  stay in its cache folder, from which make goes on.
