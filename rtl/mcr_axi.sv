@@ -47,6 +47,7 @@ module mcr_axi
 
   state_t state;
   logic axi_reset;
+  logic address_taken;
   logic [1:0] response;
   logic [31:0] read_data;
 
@@ -75,9 +76,14 @@ module mcr_axi
             access_write <= 1'b0;
           end
         end
+        // valid holds until ready, except across axi_aresetn
         ADDRESS: begin
-          state <= ACCESS;
-          access_request <= 1'b1;
+          if (address_taken) begin
+            state <= ACCESS;
+            access_request <= 1'b1;
+          end else begin
+            state <= IDLE;
+          end
         end
         ACCESS: begin
           if (access_done) begin
@@ -96,13 +102,15 @@ module mcr_axi
     end
   end
 
-  // the address phase ends on this edge, since valid holds until ready
+  // address phase
+  assign address_taken = state == ADDRESS && (access_write ? axi_awvalid && axi_wvalid : axi_arvalid);
+
   always_ff @(posedge clk_half) begin
-    if (state == ADDRESS && access_write) begin
+    if (address_taken && access_write) begin
       access_address <= axi_awaddr;
       access_data <= axi_wdata[ENTRY_BITS-1:0];
       access_strobe_full <= axi_wstrb == 4'b1111;
-    end else if (state == ADDRESS) begin
+    end else if (address_taken) begin
       access_address <= axi_araddr;
     end
   end

@@ -5,11 +5,11 @@ module mcr_ctrl
   input  logic clk_half,
   input  logic rst_core,
   input  logic test_mode,
-  // Only the parity of the slot is used, and the clk_half crossing is a full handshake that needs no phase.
+  // only the parity of the slot is used
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [SLOT_BITS-1:0] slot,
-  input  logic half_phase,
   /* verilator lint_on UNUSEDSIGNAL */
+  input  logic half_phase,
 
   // lookup requests, straight from the partition pins
   input  logic [PORTS-1:0] lkup_valid,
@@ -266,6 +266,7 @@ module mcr_ctrl
     .rst_core(rst_core),
     .test_mode(test_mode),
     .odd_cycle(odd_cycle),
+    .half_phase(half_phase),
     .stat_rx_flit(stat_rx_flit),
     .stat_crc_error(stat_crc_error),
     .stat_length_error(stat_length_error),

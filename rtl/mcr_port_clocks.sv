@@ -52,10 +52,14 @@ module mcr_port_clocks
     .clk_out   (mac_clk)
   );
 
-  // mac domain reset, held over two clk_mac edges after release
+  // Mac domain reset, held over two clk_mac edges after release. It is set only on a core edge at which clk_mac
+  // does not rise (mac_count 1), so that no simulation ordering can take it from the same edge. The reset pulse
+  // spans four core edges, so it always finds one.
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
-      mac_reset <= 1'b1;
+      if (mac_count != 2'd1) begin
+        mac_reset <= 1'b1;
+      end
       release_count <= 2'd0;
     end else if (mac_count == 2'd0 && mac_reset) begin
       release_count <= release_count + 2'd1;

@@ -5,6 +5,7 @@ module mcr_regs
   input  logic rst_core,
   input  logic test_mode,
   input  logic odd_cycle,
+  input  logic half_phase,
 
   // partition events
   input  logic [PORTS-1:0] stat_rx_flit,
@@ -23,7 +24,7 @@ module mcr_regs
   input  logic event_drop_empty,
   input  logic event_refused,
 
-  // group table, accessed on even cycles
+  // group table, registered here for its even cycles
   input  logic table_ready,
   output logic table_access_read,
   output logic table_access_write,
@@ -99,7 +100,13 @@ module mcr_regs
   logic start;
   logic register_write;
   logic table_slot;
+  logic table_read;
+  logic table_write;
   logic table_pending;
+  logic table_reading;
+  logic answer_done;
+  logic [1:0] answer_response;
+  logic [31:0] answer_read_data;
 
   // partition events, registered next to the block
   always_ff @(posedge clk_core) begin
@@ -217,51 +224,78 @@ module mcr_regs
     end
   end
 
-  // Each access is taken once, since access_done stays high until the request falls. In reset an access is
+  // Each access is taken once, since answer_done stays high until the request falls. In reset an access is
   // answered at once with SLVERR, and it is abandoned if the request falls first (clk_half block reset).
-  assign start = access_request && !access_done && !table_pending;
-  assign table_slot = table_ready && !odd_cycle;
-  assign table_access_read = start && mapped && hit_group && !access_write && table_slot;
-  assign table_access_write = start && mapped && hit_group && access_write && access_strobe_full && table_slot;
-  assign table_access_group = word[GROUP_BITS-1:0];
-  assign table_access_data = access_data;
+  assign start = access_request && !answer_done && !table_pending && !table_reading;
+  assign table_slot = table_ready && odd_cycle;
+  assign table_read = start && mapped && hit_group && !access_write && table_slot;
+  assign table_write = start && mapped && hit_group && access_write && access_strobe_full && table_slot;
   assign register_write = start && mapped && access_write && access_strobe_full;
+
+  // table access, one cycle before the macros, so that no clk_half path ends at a macro
+  always_ff @(posedge clk_core) begin
+    if (rst_core) begin
+      table_access_read <= 1'b0;
+      table_access_write <= 1'b0;
+    end else begin
+      table_access_read <= table_read;
+      table_access_write <= table_write;
+    end
+    if (table_read || table_write) begin
+      table_access_group <= word[GROUP_BITS-1:0];
+      table_access_data <= access_data;
+    end
+  end
 
   always_ff @(posedge clk_core) begin
     if (rst_core) begin
-      access_done <= access_request;
-      access_response <= SLVERR;
-      access_read_data <= '0;
+      answer_done <= access_request;
+      answer_response <= SLVERR;
+      answer_read_data <= '0;
       table_pending <= 1'b0;
+      table_reading <= 1'b0;
     end else if (!access_request) begin
-      access_done <= 1'b0;
+      answer_done <= 1'b0;
       table_pending <= 1'b0;
+      table_reading <= 1'b0;
+    end else if (table_reading) begin
+      answer_done <= 1'b1;
+      answer_response <= OKAY;
+      answer_read_data <= table_read_data;
+      table_reading <= 1'b0;
     end else if (table_pending) begin
-      access_done <= 1'b1;
-      access_response <= OKAY;
-      access_read_data <= table_read_data;
+      table_reading <= 1'b1;
       table_pending <= 1'b0;
     end else if (start) begin
       if (!mapped) begin
-        access_done <= 1'b1;
-        access_response <= DECERR;
-        access_read_data <= '0;
+        answer_done <= 1'b1;
+        answer_response <= DECERR;
+        answer_read_data <= '0;
       end else if (access_write && (!access_strobe_full || read_only)) begin
-        access_done <= 1'b1;
-        access_response <= SLVERR;
+        answer_done <= 1'b1;
+        answer_response <= SLVERR;
       end else if (!hit_group) begin
-        access_done <= 1'b1;
-        access_response <= OKAY;
-        access_read_data <= read_value;
+        answer_done <= 1'b1;
+        answer_response <= OKAY;
+        answer_read_data <= read_value;
       end else if (table_slot) begin
-        access_done <= access_write;
-        access_response <= OKAY;
+        answer_done <= access_write;
+        answer_response <= OKAY;
         table_pending <= !access_write;
       end
     end
   end
 
-  assign access_allowed = table_ready && !rst_core;
+  // The clk_half block samples these on its rising edges, which fall on clk_core edges. They change only on a
+  // clk_core edge that is not a clk_half edge, so that no simulation ordering can take a value from the same edge.
+  always_ff @(posedge clk_core) begin
+    if (!half_phase) begin
+      access_done <= answer_done;
+      access_response <= answer_response;
+      access_read_data <= answer_read_data;
+      access_allowed <= table_ready && !rst_core;
+    end
+  end
 
   // interrupt status, an event wins over a clear in the same cycle
   assign irq_set[0] = crc_error != '0 || length_error != '0 || delimiter_error != '0 || hop_error != '0;
