@@ -130,8 +130,27 @@ crossing-skew:
 	echo "crossing_skew: $$(( $$(date +%s) - start )) s, report in $(crossing_out)"; \
 	exit $$failed
 
+# No crossing may end at an SRAM, checked on the synthesized netlists, and the same check on
+# the group-table SRAM 0 clocked by clk_half, which it must fail.
+crossing_synthesis = TOP_NETLIST=$(BUILD)/mcr_top/synth.v PORT_NETLIST=$(BUILD)/mcr_port/synth.v SYNTHESIS=1 \
+  CORNER=slow RESULT=$(1)/synthesis.csv CASE="$(2)" \
+  timeout 1200 sta -no_init -threads 2 -exit checks/crossing_skew.tcl > $(1)/synthesis.log 2>&1
+
+.PHONY: crossing-memory
+crossing-memory: $(BUILD)/mcr_top/synth.done $(BUILD)/mcr_port/synth.done
+	@mkdir -p $(OWN_BUILD)/crossing_memory $(OWN_BUILD)/broken/crossing_memory_synthesis
+	@$(call crossing_synthesis,$(OWN_BUILD)/crossing_memory,); status=$$?; \
+	  grep "^FAIL" $(OWN_BUILD)/crossing_memory/synthesis.log; \
+	  if [ $$status -ne 0 ]; then echo "FAIL: crossing_memory, see $(OWN_BUILD)/crossing_memory/synthesis.log"; exit 1; fi; \
+	  echo "crossing_memory: no crossing between clk_core and a divided clock ends at an SRAM"
+	$(call own_broken,crossing_memory,$(OWN_BUILD)/broken/crossing_memory_synthesis.log,\
+	  ( $(call crossing_synthesis,$(OWN_BUILD)/broken/crossing_memory_synthesis,tests/cases/crossing_memory_capture.tcl); \
+	  status=$$?; cat $(OWN_BUILD)/broken/crossing_memory_synthesis/synthesis.log; exit $$status ),\
+	  ^FAIL: mcr_top slow: a path from clk_core to clk_half ends at SRAM pin)
+
 # the u_port3 clk_mac tree made slower and the clk_half crossings hidden by a false path, at SS:
-# the report must fail on those two rows alone
+# the report must fail on those two rows alone; and a group-table SRAM clocked by clk_half, which
+# the session must fail
 crossing-skew-broken:
 	@mkdir -p $(OWN_BUILD)/broken/crossing_skew
 	$(call own_broken,crossing_skew,$(OWN_BUILD)/broken/crossing_skew.log,\
@@ -143,6 +162,11 @@ crossing-skew-broken:
 	  || { echo "crossing_skew measured the clk_half row of its bad case"; exit 1; }
 	@if grep "^FAIL: u_port[0-24-7] " $(OWN_BUILD)/broken/crossing_skew.log; then \
 	  echo "crossing_skew failed a partition that its bad case leaves alone"; exit 1; fi
+	@mkdir -p $(OWN_BUILD)/broken/crossing_memory
+	$(call own_broken,crossing_skew_memory,$(OWN_BUILD)/broken/crossing_memory.log,\
+	  ( $(call crossing_session,SS,$(OWN_BUILD)/broken/crossing_memory,tests/cases/crossing_memory_capture.tcl); \
+	  status=$$?; cat $(OWN_BUILD)/broken/crossing_memory/SS.log; exit $$status ),\
+	  ^FAIL: mcr_top slow: a path from clk_core to clk_half ends at SRAM pin)
 
 # South pin order of the top for the MAC row: mac-pins writes doc/mac_pins.rst from the routed
 # top, and mac-pins-check fails when the routed top no longer matches it.

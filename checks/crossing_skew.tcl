@@ -1,6 +1,8 @@
 # Usage: sta -exit checks/crossing_skew.tcl, with TOP_NETLIST, PORT_NETLIST, TOP_SPEF and
 # PORT_SPEF (the routed levels and their extractions), CORNER (slow or fast), RESULT (the CSV
-# to write), and optionally CASE (scripts sourced after the constraints).
+# to write), and optionally CASE (scripts sourced after the constraints). With SYNTHESIS=1 the
+# netlists are the synthesized ones, with no parasitics and no tree, and only the SRAM rule
+# below counts.
 set corner $::env(CORNER)
 set result [open $::env(RESULT) w]
 puts $result "corner,row,clocks,pairs,skew_ps,launch,launch_ps,capture,capture_ps"
@@ -27,9 +29,14 @@ set partitions [lsort -dictionary $partitions]
 puts "crossing_skew: $corner, partitions $partitions"
 
 # parasitics, the partition's once for every copy
-read_spef $::env(TOP_SPEF)
-foreach partition $partitions {
-  read_spef -path $partition $::env(PORT_SPEF)
+set synthesis [expr {[info exists ::env(SYNTHESIS)] && $::env(SYNTHESIS)}]
+if {$synthesis} {
+  puts "note: synthesized netlists, no parasitics, skews not measured"
+} else {
+  read_spef $::env(TOP_SPEF)
+  foreach partition $partitions {
+    read_spef -path $partition $::env(PORT_SPEF)
+  }
 }
 
 # the top's functional constraints, with every tree as built
@@ -79,12 +86,12 @@ proc arrival {pin} {
 
 # Crossing pairs, both ways between clk_core and the divided clock: every timed endpoint of a
 # path from one clock to the other, with every register of the launching clock in its fan-in.
-# Paths into the SRAMs are left out, since their clock pins are fed early on purpose for their
-# input hold, and so are the scan inputs, whose setup the kit times even with scan_en held low.
+# The scan inputs are left out, since the kit times their setup even with scan_en held low. A
+# crossing that ends at an SRAM fails, because the SRAMs' clock pins are fed early on purpose for
+# their input hold, so the design registers every crossing before a macro.
 proc crossing {row divided} {
   global corner result
   set pairs {}
-  set memories 0
   foreach {from to} [list clk_core $divided $divided clk_core] {
     set captures {}
     foreach end [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max \
@@ -94,7 +101,8 @@ proc crossing {row divided} {
     foreach capture $captures {
       set register [$capture instance]
       if {[get_property [$register liberty_cell] is_memory]} {
-        incr memories
+        puts "FAIL: $row $corner: a path from $from to $to ends at SRAM pin [get_full_name $capture]"
+        incr ::memory_captures
         continue
       }
       if {[get_name $capture] in {SI SE}} continue
@@ -108,9 +116,6 @@ proc crossing {row divided} {
           [list [lindex $launch_time 1] [lindex $capture_time 1]]
       }
     }
-  }
-  if {$memories} {
-    puts "note: $row: $memories memory inputs left out"
   }
   if {![dict size $pairs]} {
     puts "FAIL: $row: no crossing register between clk_core and $divided"
@@ -132,8 +137,12 @@ proc crossing {row divided} {
   puts "crossing_skew: $line"
 }
 
+set memory_captures 0
 foreach partition $partitions {
   crossing $partition ${partition}_clk_mac
 }
 crossing mcr_top clk_half
 close $result
+if {$memory_captures} {
+  exit 1
+}
