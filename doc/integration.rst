@@ -98,8 +98,8 @@ generated pin table MAC pin order, which is written from the layout and changes 
 the second floorplan.
 
 The MAC row is held in reset until ``pN_rx_ready`` and ``pN_tx_ready`` rise, because
-``pN_mac_clk`` can show one short period when ``rst_n`` is released. While
-``test_mode`` is 1 every MAC-facing control output is held low.
+``pN_mac_clk`` can show one period of 3 to 6 ``clk_core`` cycles when ``rst_n`` is
+released. While ``test_mode`` is 1 every MAC-facing control output is held low.
 
 Clocks
 ------
@@ -193,10 +193,12 @@ top-level latencies are not given here.
 
 The control fabric gives its ``clk_half`` phase on ``half_sync``, a ``clk_core`` input
 timed at 0.47 ns. It is 1 in the ``clk_core`` cycles in which the fabric's ``clk_half``
-is high and must toggle in every cycle. A port register on the balanced core tree
-captures it, and the divider follows it from the third ``clk_core`` edge after it
-starts toggling, whatever the resets do. ``clk_half``, and with it the AXI4-Lite block,
-stops while ``half_sync`` does not toggle.
+is high. A port register on the balanced core tree captures it, and the divider follows
+it from the third ``clk_core`` edge after it starts toggling, whatever the resets do.
+``clk_half``, and with it the AXI4-Lite block, runs only while ``half_sync`` toggles in
+every cycle. ``half_sync`` may stop or start only while the AXI4-Lite port is idle (no
+valid high and no response outstanding), because ``clk_half`` makes one rising edge
+after the fabric's last and misses its first after a restart.
 
 Resets
 ------
@@ -225,9 +227,8 @@ After ``rst_n`` is released, cycle 0 being the first edge that samples it high:
 #. The top's core domain leaves reset by cycle 2 and the partitions by cycle 4.
 #. The top clears all 1,024 group-table entries in 256 cycles and then sets
    ``STATUS.table_ready``. Until then the AXI4-Lite block accepts no address.
-#. ``pN_rx_ready`` and ``pN_tx_ready`` rise 39 ``clk_core`` cycles after the partition's
-   ``rst_n`` register first reads 1, 8 ``clk_mac`` cycles after its ``clk_mac`` domain
-   leaves reset.
+#. ``pN_rx_ready`` and ``pN_tx_ready`` rise at the 41st ``clk_core`` edge after cycle 0,
+   the eighth ``clk_mac`` edge after the partition's ``clk_mac`` domain leaves reset.
 #. Once the table is clear, each port gives its MAC one RX credit per empty cell. The
    MAC grants its TX credits after ``pN_tx_ready`` rises.
 

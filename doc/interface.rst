@@ -94,9 +94,11 @@ input: it is 1 during the ``clk_core`` cycles in which the fabric's ``clk_half``
 and 0 in the others. The ``clk_half`` divider toggles on every ``clk_core`` edge, and it
 holds for one cycle whenever the sampled ``half_sync`` shows that it is out of phase.
 ``clk_half`` therefore follows the fabric's phase from the third ``clk_core`` edge after
-``half_sync`` starts toggling, whatever the resets do. The rule amounts to copying the
-sampled ``half_sync``, so ``half_sync`` must toggle in every ``clk_core`` cycle, and
-``clk_half`` stops while it does not.
+``half_sync`` starts toggling, whatever the resets do. The rule amounts to copying
+``half_sync`` two cycles late, so ``clk_half`` runs only while ``half_sync`` toggles in
+every ``clk_core`` cycle. ``half_sync`` may stop or start only while the AXI4-Lite port
+is idle (no valid high and no response outstanding), because ``clk_half`` makes one
+rising edge after the fabric's last and misses its first after a restart.
 
 Order of events after ``rst_n`` is released (cycle 0 is the first ``clk_core`` edge
 that samples ``rst_n`` high at the top's pin):
@@ -107,9 +109,8 @@ that samples ``rst_n`` high at the top's pin):
 3. Only then does the top hand out empty cells, so no RX credit is given before the
    table is clear.
 4. ``rx_ready`` and ``tx_ready`` rise at the eighth ``clk_mac`` edge after the
-   partition's ``clk_mac`` domain leaves reset, 39 ``clk_core`` cycles after the edge at
-   which the partition's ``rst_n`` register first reads 1. Beats that arrive while
-   ``rx_ready`` is low are ignored and not counted.
+   partition's ``clk_mac`` domain leaves reset, which is the 41st ``clk_core`` edge after
+   cycle 0. Beats that arrive while ``rx_ready`` is low are ignored and not counted.
 
 While the core is in reset or the table is being cleared, the AXI block accepts no
 write or read address (``axi_awready`` and ``axi_arready`` stay low). The core's reset
@@ -298,15 +299,18 @@ Each ``clk_mac`` cycle with ``rx_valid`` high carries one beat.
   header. A flit with ``rx_sof`` that finds no credit of its class outstanding is
   discarded whole and counted as a delimiter error.
 * A flit ends normally on its eighth beat, which carries ``rx_eof``.
-* ``rx_valid`` low between ``rx_sof`` and ``rx_eof`` is a gap: a delimiter error. The
-  port then discards beats until the next ``rx_sof``.
+* ``rx_valid`` low between ``rx_sof`` and ``rx_eof`` is a gap, which is a delimiter
+  error. After a gap every beat up to the next ``rx_sof`` is discarded without a count,
+  also after the flit's ``rx_eof``.
 * ``rx_sof`` inside an open flit ends the open flit with a delimiter error, and the new
   beat starts a new flit.
 * A beat without ``rx_sof`` outside a flit is discarded and counted as a delimiter
   error.
 * ``rx_eof`` before the eighth beat makes a runt, and a flit without ``rx_eof`` on its
   eighth beat is too long. Both are length errors, as is a header length outside 1 to
-  30. Beats of a long flit after its eighth are discarded up to its ``rx_eof``.
+  30. A long flit is counted at its eighth beat. Its later beats are
+  discarded up to its ``rx_eof``, or after a gap up to the next ``rx_sof``, with no
+  further count, and an ``rx_sof`` among them starts a new flit.
 * A CRC that does not match, or a hop count of 0, drops the flit.
 
 A flit that used a credit always takes a cell and always sends one lookup request,
@@ -561,7 +565,7 @@ Requests that meet
    * - an AXI write and read waiting together
      - the write is served first
    * - an AXI access waiting on the core side when ``rst_n`` falls
-     - answered with SLVERR
+     - answered with SLVERR, whatever its address
    * - a GROUP write in flight when ``axi_aresetn`` falls
      - the entry is written if the core side has already taken the write, and is
        unchanged otherwise
@@ -573,8 +577,9 @@ Requests that meet
 Registers
 ---------
 
-The AXI4-Lite block serves one access at a time. Every register is 32 bits. A write
-with ``axi_wstrb`` other than 4'b1111 changes nothing and returns SLVERR. A write to a
+The AXI4-Lite block serves one access at a time. Every register is 32 bits, and every
+bit that a register does not list reads as 0 and is ignored on write. A write with
+``axi_wstrb`` other than 4'b1111 changes nothing and returns SLVERR. A write to a
 read-only register returns SLVERR. An access outside the map, or to an address whose
 two low bits are not zero, returns DECERR and reads 0, and DECERR wins over SLVERR.
 All other accesses return OKAY. Counters are 16 bits, read-only, start at 0 after
@@ -584,8 +589,9 @@ in the core domain. ``rst_n`` clears them, including ``IRQ_ENABLE`` and
 
 PORT_RX_ERRORS of a port is the sum of its four error kinds. A flit is counted once,
 however many beats it loses after a gap. A beat outside a flit is counted once per beat,
-and a flit discarded for want of a credit counts as one delimiter error. Every dropped
-flit sets ``IRQ_STATUS`` bit 0.
+and a flit discarded for want of a credit counts as one delimiter error. Every count
+under CRC_ERRORS, LENGTH_ERRORS, DELIMITER_ERRORS or HOP_ERRORS sets ``IRQ_STATUS``
+bit 0, a beat outside a flit included.
 
 .. list-table::
    :header-rows: 1
@@ -635,7 +641,7 @@ flit sets ``IRQ_STATUS`` bit 0.
    * - 0x114
      - REFUSALS
      - RO
-     - lookups refused for want of queue room
+     - lookups refused for want of queue room, one count per refused attempt
    * - 0x120
      - CRC_ERRORS
      - RO
@@ -686,8 +692,6 @@ flit sets ``IRQ_STATUS`` bit 0.
      - class
    * - 12
      - parity, chosen so that bits 12:0 hold an even number of ones
-   * - 31:13
-     - read as 0, ignored on write
 
 The entry is stored as written, so software can write a bad parity to test the check.
 After ``rst_n`` every entry reads 0, which has even parity, parent 0, class 0 and an

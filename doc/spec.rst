@@ -230,8 +230,8 @@ in the first whole run), against about 179,000 in the requirements.
 
 The copy-queue depth ``QDEPTH`` (``mcr_pkg``) is the one sizing parameter. It is
 planned at 32 and accepted from 16 to 48, and is fixed for all copies from the first
-synthesis. The depth sets how long a slow child can lag before its parent stalls, and
-it does not change the rate.
+synthesis. The depth, or the parent's cells where they run out first, sets how long a
+slow child can lag before its parent stalls, and it does not change the rate.
 
 Flits, cells and the slot schedule
 ----------------------------------
@@ -526,6 +526,11 @@ shared cells always finds a free cell, and the allocator does not look at the fr
 count. The Murphi models found that a charge ended at lookup, rather than at release,
 lets a port within its guarantee find no free cell.
 
+An empty cell keeps the charge of its hand-out while it waits at its port, so a port
+and class that has stopped receiving can keep up to two shared charges until it
+receives again. A parent of a stalled child can therefore stall for want of cells
+before the child's queue is full.
+
 Credits
 ~~~~~~~
 
@@ -662,6 +667,11 @@ edge and holding for one cycle whenever the divider is out of phase. ``clk_half`
 follows the fabric's phase from the third ``clk_core`` edge after ``half_sync`` starts
 toggling, whatever the resets do. The divider has no reset. It runs only while
 ``half_sync`` toggles, so ``axi_aresetn`` can act only while the fabric's clock runs.
+Because the divider copies ``half_sync`` two cycles late, ``clk_half`` makes one rising
+edge after the fabric's last and misses its first after a restart, and with an access
+outstanding the fabric could take one read response twice. ``half_sync`` may therefore
+stop or start only while the AXI4-Lite port is idle (no valid high and no response
+outstanding).
 
 Resets
 ~~~~~~
@@ -691,9 +701,9 @@ and the partition's own pin and reset registers. Four edges make the pulse one w
 whatever the phase of the dividers. The ``clk_mac`` divider is re-phased in the cycle in
 which the partition sees ``rst_n`` released, and the partition holds its ``clk_mac``
 domain in reset for two ``clk_mac`` edges after that, so no ``clk_mac`` register depends
-on the length of the pulse itself. The forwarded clock can show one short period in that
-cycle, while ``rx_ready`` and ``tx_ready`` are low, so the MAC row is held in reset
-until they rise.
+on the length of the pulse itself. The forwarded clock can show one period of 3 to 6
+``clk_core`` cycles at the re-phasing, while ``rx_ready`` and ``tx_ready`` are low, so
+the MAC row is held in reset until they rise.
 
 ``axi_aresetn`` is sampled by a register at its pin. The first ``clk_half`` edge that
 samples it low drops the handshake outputs, and the second returns the interface to
@@ -728,8 +738,8 @@ high at the top's pin):
 #. The top writes the zero entry into all 1,024 group-table entries, four macros at
    once, in 256 cycles, and then sets ``STATUS.table_ready``.
 #. Each partition's ``clk_mac`` domain leaves reset two ``clk_mac`` edges after the
-   partition sees the release, and ``rx_ready`` and ``tx_ready`` rise 8 ``clk_mac``
-   cycles after that.
+   partition sees the release, and ``rx_ready`` and ``tx_ready`` rise at the eighth
+   ``clk_mac`` edge after that, the 41st ``clk_core`` edge after cycle 0.
 #. Once the table is clear, the top hands out empty cells, and each port gives its MAC
    one RX credit per empty cell. The MAC grants its TX credits after ``tx_ready`` rises.
 
@@ -1070,15 +1080,18 @@ Clock tree and budgets
 The top builds one ``clk_core`` trunk from the mid-north entry to the clock pin at the
 centre of each partition's north edge, with equal delay to every partition. To the end
 partitions the trunk runs about 333 um, 266 um along the strip and 67 um down. It uses
-LVT buffers, and its wires run on M6 and M7 at double width and double spacing. The
-trunk is routed before the signal nets and balanced on the parasitics of its own route,
+LVT buffers and is routed on M6 and M7 ahead of every other net, and kept as routed,
 because a trunk balanced on placement estimates does not hold once routed. In the first
 whole ``make signoff`` run the partitions' clock, balanced at 512.5 ps on placement
 parasitics, arrived at 634 ps on the routed top, and the flat ``clk_core`` insertion
-read 937.2 ps at SS. The top's own ``clk_core`` registers are balanced to the
-partitions' registers, since the port budgets count from the mean arrival. The divided
-trees start after their dividers and are balanced to the core tree at the crossing
-registers.
+read 937.2 ps at SS. The trunk keeps the default width and spacing. The detailed router
+reads a routed wire back at the default width, and with three times the width on M6
+(``full15``) the rest of the route held at about 380 shorts on M6. Twice the width
+breaks the deck's M6.W.3 and M7.W.3 rules at the short hops to M7, and the kit's
+extraction gives a wider wire no less resistance. The top's own ``clk_core`` registers
+are balanced to the partitions' registers, since the port budgets count from the mean
+arrival. The divided trees start after their dividers and are balanced to the core tree
+at the crossing registers.
 
 .. list-table::
    :header-rows: 1
@@ -1151,13 +1164,14 @@ one level earlier, so that their 50 ps input hold is met with fewer hold buffers
 enable paths, which are also the top's longest paths into a macro.
 
 The three trees are balanced at their mean arrivals at the slow corner, with delay
-buffers at each root, on placement parasitics. The trunk is not yet balanced on its
-routed parasitics: on one clean run's route the partition pins read about 89 ps later
-than at placement, and the top's registers about 60 ps later. The partitions count with
-their own mean insertion behind the pin, taken from the partition's clock report. In
-shift the ``clk_half`` mux takes the core root through a delay line of its own, which
-replaces the divider's clock-to-output. The divider stays off the scan chains, so that
-it drives the mux alone.
+buffers at each root. The trunk counts with its delay extracted from its own route, in
+place of its placement estimate. The register tree and the ``clk_half`` tree count on
+placement parasitics with 31 ps added, the growth that routing gave the top's registers
+in the clean build ``full14``. The partitions count with their own mean insertion behind
+the pin, taken from the partition's clock report. In shift the ``clk_half`` mux takes
+the core root through a delay line of its own, which replaces the divider's
+clock-to-output. The divider stays off the scan chains, so that it drives the mux
+alone.
 
 On the routed top the register tree spreads further than on placement parasitics: on the
 second floorplan the top's registers and latches arrived between 520 ps and 631 ps at
