@@ -514,8 +514,11 @@ partition's read once for every copy. A crossing pair is a register of one clock
 register of the other that a path timed in ``func`` joins, in either direction. The
 capture registers are the endpoints of the timed paths from one clock to the other, and
 the launch registers are the registers of the launching clock in each endpoint's fan-in.
-Paths into the SRAMs are left out, because their clock pins are fed early on purpose for
-their input hold, and so are scan inputs, which ``func`` never samples. The skew of a pair
+Scan inputs are left out, because ``func`` never samples them. A crossing path that ends
+at an SRAM fails, because the SRAMs' clock pins are fed early on purpose for their input
+hold, so the design registers every crossing on ``clk_core`` before a macro. ``make
+crossing-memory`` checks that rule alone on the synthesized netlists, and fails on a bad
+case that clocks group-table SRAM 0 by ``clk_half``. The skew of a pair
 is the difference between the late arrivals of the sampling edge at the two clock pins,
 both counted from the ``clk_core`` port, and each row gives its worst pair. A row over the
 limit of 50 ps, or a row with no crossing pair, fails. The report is written as

@@ -477,10 +477,17 @@ The register block has two parts. The AXI4-Lite interface (``mcr_axi``) runs on
 registers, the counters and the interrupt (``mcr_regs``) run on ``clk_core``. An access
 crosses between them as a full handshake: the request is held until the core side
 answers, and the answer is held until the request falls. Each crossing signal is timed
-as a single-cycle path, and the handshake needs neither the slot phase nor the
-``clk_half`` phase. The core side takes a group-table access only on an even cycle. It
-takes no access before the table is cleared, and it answers an access that is waiting
-while ``rst_n`` is asserted with SLVERR. The map, the outcome of each access and the
+as a single-cycle path. The core side's answer (``access_done``, ``access_response``,
+``access_read_data``) and ``access_allowed`` are registers that change only on a
+``clk_core`` edge that is not a rising ``clk_half`` edge, so the ``clk_half`` block takes
+the same value in RTL simulation as in the netlist. The phase register beside
+``half_sync_q`` (``half_phase``) marks the ``clk_core`` cycle before each rising
+``clk_half`` edge for this. The core side registers a group-table access on ``clk_core``
+in the odd cycle before its even one, so no ``clk_half`` path ends at a table macro, and
+a read's data is taken two cycles after the access is registered. It takes no access
+before the table is cleared, and it answers an access that is waiting while ``rst_n`` is
+asserted with SLVERR. The AXI4-Lite interface takes an access only at an edge at which
+its valids are high, also where ``axi_aresetn`` has just dropped them. The map, the outcome of each access and the
 counters are specified in Massif-MCR interface, Registers.
 
 The counters and the interrupt registers are in the core domain, so ``rst_n`` clears
@@ -662,7 +669,8 @@ which the fabric's ``clk_half`` is high. Like every other ``clk_core`` input,
 tree (``half_sync_q`` in ``mcr_half_div``). The divider register, which runs ahead of the
 tree (see Clock tree and budgets), copies that register on the next edge, and no other
 register takes ``half_sync`` from the pin except the phase register beside
-``half_sync_q``. While the fabric's clock runs, this is the same as toggling on every
+``half_sync_q``, which the register block uses to keep its answers off the ``clk_half``
+edges (see Group table and register block). While the fabric's clock runs, this is the same as toggling on every
 edge and holding for one cycle whenever the divider is out of phase. ``clk_half``
 follows the fabric's phase from the third ``clk_core`` edge after ``half_sync`` starts
 toggling, whatever the resets do. The divider has no reset. It runs only while
