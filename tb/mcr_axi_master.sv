@@ -50,6 +50,9 @@ module mcr_axi_master (
             write(request.address, request.data, request.strobe, request.response, request.order, request.delay);
           ACCESS_READ:
             read(request.address, request.read_data, request.response, request.delay);
+          ACCESS_WRITE_WITHDRAWN, ACCESS_READ_WITHDRAWN:
+            withdraw(request.kind == ACCESS_WRITE_WITHDRAWN, request.address, request.data, request.idle_address,
+                     request.idle_data, request.ready_raised);
           default:
             write_and_read(request.address, request.data, request.read_address, request.address_delay,
                            request.data_delay, request.read_delay, request.response, request.read_data,
@@ -234,6 +237,34 @@ module mcr_axi_master (
     data = rdata_seen;
     response = rresp_seen;
     response_cycle = cycle;
+  endtask
+
+  // An access offered for one clk_half edge and then withdrawn, as a master does when axi_aresetn falls, with
+  // every address and data line moved to idle_address and idle_data. The caller drives axi_aresetn.
+  task automatic withdraw(input bit write_access, input logic [13:0] address, input logic [31:0] data,
+                          input logic [13:0] idle_address, input logic [31:0] idle_data, output bit ready_raised);
+    abandoned = 0;
+    edge_wait();
+    if (write_access) begin
+      awaddr = address;
+      wdata = data;
+      wstrb = 4'b1111;
+      awvalid = 1;
+      wvalid = 1;
+    end else begin
+      araddr = address;
+      arvalid = 1;
+    end
+    edge_wait();
+    if (write_access && (awready_seen || wready_seen) || !write_access && arready_seen)
+      fail($sformatf("AXI %s of %h was taken at the first edge that saw it", write_access ? "write" : "read",
+                     address));
+    ready_raised = write_access ? awready && wready : arready;
+    idle_bus();
+    awaddr = idle_address;
+    araddr = idle_address;
+    wdata = idle_data;
+    wstrb = 4'b1111;
   endtask
 
   // a write and a read overlapping: each channel's valid rises after its own number of edges

@@ -33,7 +33,9 @@ package mcr_bench_pkg;
   typedef enum int {
     ACCESS_WRITE,
     ACCESS_READ,
-    ACCESS_WRITE_AND_READ
+    ACCESS_WRITE_AND_READ,
+    ACCESS_WRITE_WITHDRAWN,
+    ACCESS_READ_WITHDRAWN
   } request_kind_e;
 
   class axi_request;
@@ -50,6 +52,9 @@ package mcr_bench_pkg;
     logic [1:0] response;
     logic [31:0] read_data;
     logic [1:0] read_response;
+    logic [13:0] idle_address;
+    logic [31:0] idle_data;
+    bit ready_raised;
     bit abandoned;
     longint address_cycle;
     bit done;

@@ -1934,6 +1934,10 @@ module mcr_top_tb;
     reg_expect(REG_ID, ID_VALUE);
     reg_expect(REG_GROUP_BASE + 14'(4 * ring_group(2, 1)), make_entry(ring_children(2, 3), 3'd2, 1'b1));
 
+    // a write and a read withdrawn by axi_aresetn before their handshake
+    withdrawn_access(1, 950, 32'h0000_067E, 32'h0000_0CD4);
+    withdrawn_access(0, 951, 32'h0000_0A0B, 32'h0000_1234);
+
     // axi_aresetn released in either clk_core cycle of a clk_half period: clk_half keeps the fabric's phase,
     // which the phase monitor checks, and the accesses that follow at once are served
     for (int offset = 0; offset < 2; offset++)
@@ -1957,6 +1961,40 @@ module mcr_top_tb;
     set_irq_enable(4'hA);
     check_registers("after axi_aresetn");
     check_cells_free("after axi_aresetn");
+  endtask
+
+  // An access is seen at one clk_half edge with its ready low, and axi_aresetn falls right after that edge while
+  // the master withdraws the access and leaves every address and data line on a group entry. No handshake took
+  // place, so the entry keeps its value. The withdrawn write of IRQ_ENABLE may land or not.
+  task automatic withdrawn_access(bit write_access, int group, logic [31:0] value, logic [31:0] idle_value);
+    axi_request request = new();
+    logic [31:0] data;
+    logic [3:0] enable_before = board.registers.irq_enable;
+    program_group(group, value);
+    request.kind = write_access ? ACCESS_WRITE_WITHDRAWN : ACCESS_READ_WITHDRAWN;
+    request.address = write_access ? REG_IRQ_ENABLE : REG_ID;
+    request.data = 32'h5;
+    request.idle_address = REG_GROUP_BASE + 14'(4 * group);
+    request.idle_data = idle_value;
+    axi_access(request);
+    axi_aresetn = 0;
+    repeat (2)
+      wait_half_edge();
+    axi_aresetn = 1;
+    if (!request.ready_raised)
+      fail($sformatf("the AXI block raised no ready for the withdrawn %s", write_access ? "write" : "read"));
+    reg_read(REG_GROUP_BASE + 14'(4 * group), data);
+    if (data !== value)
+      fail($sformatf("GROUP[%0d] reads %h after axi_aresetn withdrew a %s with the lines on it, expected %h", group,
+                     data, write_access ? "write" : "read", value));
+    if (write_access) begin
+      reg_read(REG_IRQ_ENABLE, data);
+      if (data !== 32'(enable_before) && data !== 32'h5)
+        fail($sformatf("IRQ_ENABLE reads %h after a withdrawn write of 5, expected %h or 5", data, enable_before));
+      board.registers.irq_enable = data[3:0];
+      set_irq_enable(enable_before);
+    end else
+      reg_expect(REG_ID, ID_VALUE);
   endtask
 
   // an AXI access caught by rst_n is answered, with OKAY if it finished first and SLVERR otherwise;
