@@ -328,4 +328,46 @@ module mcr_ctrl
     .access_read_data(access_read_data)
   );
 
+`ifndef SYNTHESIS
+  // The checks wait for a first reset of the minimum length (four edges), because rst_core is
+  // itself a register and holds a random value until the reset pin has reached it.
+  logic [3:0] reset_history;
+  logic       reset_seen;
+  logic       done_before;
+  logic [1:0] response_before;
+  logic [31:0] read_data_before;
+  logic       allowed_before;
+
+  initial begin
+    reset_history = '0;
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk_core) begin
+    reset_history <= {reset_history[2:0], rst_core};
+    if (reset_history == '1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // Static timing gives u_axi the core's answer from before a shared clk_core and clk_half edge. In RTL clk_half
+  // rises after the core registers of that edge have updated, so the answer is kept from the falling edge before
+  // and must not have changed at a rising clk_half edge.
+  always @(negedge clk_core) begin
+    done_before <= access_done;
+    response_before <= access_response;
+    read_data_before <= access_read_data;
+    allowed_before <= access_allowed;
+  end
+
+  always @(posedge clk_half) begin
+    if (reset_seen && clk_core && !test_mode) begin
+      half_edge_done: assert (access_done == done_before);
+      half_edge_response: assert (access_response == response_before);
+      half_edge_read_data: assert (access_read_data == read_data_before);
+      half_edge_allowed: assert (access_allowed == allowed_before);
+    end
+  end
+`endif
+
 endmodule

@@ -376,4 +376,42 @@ module mcr_port
     scan_out <= scan_in;
   end
 
+`ifndef SYNTHESIS
+  // The checks wait for a first reset of the minimum length (four edges), because core_reset
+  // is itself a register and holds a random value until the reset pin has reached it.
+  logic [3:0]           reset_history;
+  logic                 reset_seen;
+  logic [CLASSES-1:0]   credit_request_before;
+  logic [BEAT_BITS-1:0] tx_hold_data_before;
+  logic [2:0]           tx_hold_control_before;
+
+  initial begin
+    reset_history = '0;
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge core_clk) begin
+    reset_history <= {reset_history[2:0], core_reset};
+    if (reset_history == '1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // core registers that the clk_mac registers of u_rx_mac and u_tx_mac sample, kept from the falling edge
+  // before and unchanged at a rising clk_mac edge, as for mac_reset in u_clocks
+  always @(negedge core_clk) begin
+    credit_request_before <= credit_request;
+    tx_hold_data_before <= tx_hold_data;
+    tx_hold_control_before <= {tx_hold_valid, tx_hold_sof, tx_hold_eof};
+  end
+
+  always @(posedge mac_clk) begin
+    if (reset_seen && core_clk && !test_mode) begin
+      mac_edge_credit_request: assert (credit_request == credit_request_before);
+      mac_edge_hold_data: assert (tx_hold_data == tx_hold_data_before);
+      mac_edge_hold_control: assert ({tx_hold_valid, tx_hold_sof, tx_hold_eof} == tx_hold_control_before);
+    end
+  end
+`endif
+
 endmodule

@@ -78,4 +78,37 @@ module mcr_port_clocks
     end
   end
 
+`ifndef SYNTHESIS
+  // The checks wait for a first reset of the minimum length (four edges), because core_reset
+  // is itself a register and holds a random value until the reset pin has reached it.
+  logic [3:0] reset_history;
+  logic       reset_seen;
+  logic       mac_reset_before;
+
+  initial begin
+    reset_history = '0;
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge core_clk) begin
+    reset_history <= {reset_history[2:0], core_reset};
+    if (reset_history == '1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // mac_reset is a core register that the clk_mac registers sample. In RTL clk_mac rises after the core
+  // registers of the same edge have updated, so mac_reset is kept from the falling edge before and must not
+  // have changed at a rising clk_mac edge.
+  always @(negedge core_clk) begin
+    mac_reset_before <= mac_reset;
+  end
+
+  always @(posedge mac_clk) begin
+    if (reset_seen && core_clk && !test_mode) begin
+      mac_edge_reset: assert (mac_reset == mac_reset_before);
+    end
+  end
+`endif
+
 endmodule
