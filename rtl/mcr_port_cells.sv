@@ -71,9 +71,12 @@ module mcr_port_cells
     end
   end
 
+  // cleared in reset only on a core edge at which clk_mac does not rise (mac_count 1), as mac_reset is
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
-      credit_request <= '0;
+      if (mac_count != 2'd1) begin
+        credit_request <= '0;
+      end
     end else if (mac_count == 2'd0) begin
       credit_request <= grant;
     end

@@ -94,11 +94,14 @@ module mcr_port_tx_gearbox
     handover <= mac_count == 2'd3;
   end
 
+  // cleared in reset only on a core edge at which clk_mac does not rise (mac_count 1), as mac_reset is
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
-      hold_valid <= 1'b0;
-      hold_sof <= 1'b0;
-      hold_eof <= 1'b0;
+      if (mac_count != 2'd1) begin
+        hold_valid <= 1'b0;
+        hold_sof <= 1'b0;
+        hold_eof <= 1'b0;
+      end
     end else if (handover) begin
       hold_valid <= lane_valid;
       hold_sof <= lane_valid && lane_index == 5'd3;
