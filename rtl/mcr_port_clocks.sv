@@ -53,11 +53,12 @@ module mcr_port_clocks
   );
 
   // Mac domain reset, held over two clk_mac edges after release. It is set only on a core edge at which clk_mac
-  // does not rise (mac_count 1), so that no simulation ordering can take it from the same edge. The reset pulse
-  // spans four core edges, so it always finds one.
+  // does not rise (mac_count other than 1, or the release edge, which restarts the count), so that no simulation
+  // ordering can take it from the same edge. The reset pulse spans four core edges, so it always finds one, and
+  // the release edge sets it even while mac_count is still unknown in simulation.
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
-      if (mac_count != 2'd1) begin
+      if (release_cycle || mac_count != 2'd1) begin
         mac_reset <= 1'b1;
       end
       release_count <= 2'd0;
