@@ -155,7 +155,7 @@ signoff-scripts: $(BUILD)/mcr_port/final.done $(BUILD)/mcr_top/final.done
 # checks in continuous integration
 .PHONY: ci-signoff-mcr_top ci-signoff-mcr_port ci-early-mcr_port ci-early-mcr_top
 ci: ci-signoff-mcr_top ci-signoff-mcr_port ci-flow check-floorplan check-floorplan-top ci-early-mcr_port ci-early-mcr_top \
-  crossing-memory
+  crossing-memory cycle-agreement
 
 ci_vars_mcr_top := -D views=views
 ci-signoff-mcr_top ci-signoff-mcr_port: ci-signoff-%:

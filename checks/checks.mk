@@ -197,3 +197,19 @@ mac-pins-broken:
 	$(call own_broken,mac_pins,$(OWN_BUILD)/broken/mac_pins.log,\
 	  ( $(call mac_pins_compare,$(OWN_BUILD)/broken/mac_pins_moved.rst,$(OWN_BUILD)/broken/mac_pins.rst) ),\
 	  ^< 3 *rx_data *17 )
+
+# The RTL against the synthesized netlists, cycle for cycle at the AXI and MAC ports, with own models
+# of the netlists' sequential cells and macros that take their inputs from before each edge. The same
+# run on mcr_regs with its answer to the AXI block changing on clk_half edges must fail.
+cycle_agreement = tclsh checks/cycle_agreement.tcl --netlist $(BUILD)/mcr_top/synth.v $(BUILD)/mcr_port/synth.v
+
+.PHONY: cycle-agreement
+cycle-agreement: $(BUILD)/mcr_top/synth.done $(BUILD)/mcr_port/synth.done
+	@mkdir -p $(OWN_BUILD)/broken
+	@start=$$(date +%s); \
+	  $(call own_run,cycle_agreement,$(cycle_agreement) --out $(OWN_BUILD)/cycle_agreement); status=$$?; \
+	  echo "cycle_agreement: $$(( $$(date +%s) - start )) s"; exit $$status
+	$(call own_broken,cycle_agreement,$(OWN_BUILD)/broken/cycle_agreement.log,\
+	  $(cycle_agreement) --case tests/cases/cycle_agreement_answer_on_half_edge.sed rtl/mcr_regs.sv \
+	  --netlist-run $(OWN_BUILD)/cycle_agreement --out $(OWN_BUILD)/broken/cycle_agreement,\
+	  ^FAIL: axi_bvalid differs in)

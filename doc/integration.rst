@@ -526,6 +526,34 @@ limit of 50 ps, or a row with no crossing pair, fails. The report is written as
 ``clk_mac`` tree of ``u_port3`` and hides the ``clk_half`` crossings behind a false path,
 and passes only when the report fails on those two rows alone.
 
+Cycle agreement
+---------------
+
+``make cycle-agreement`` simulates ``mcr_top`` twice in Icarus with one bench
+(``tests/cycle_agreement_tb.sv``), once as RTL and once as the two synthesized netlists,
+and compares every AXI4-Lite and MAC output after each rising ``clk_core`` edge. In a
+zero-delay netlist run a register on a divided clock still races the core registers of
+the edge that it shares with ``clk_core``. The netlists' registers, latches, clock gates
+and SRAM macros are therefore simulated by own models (``tests/cycle_agreement_cells.sv``)
+that see their inputs 1 ps late and change their outputs at the edge, so that a register
+takes the value from before a shared edge, as static timing does with hold met. In the
+RTL run each divided clock root rises 1 ps after ``clk_core``, so that its registers take
+the core registers of a shared edge as already updated, as an RTL simulator that orders a
+generated clock after the registers does. A difference between the runs therefore marks
+a ``clk_core`` signal that changes on an edge at which a divided clock samples it.
+
+The bench resets the design eight times, with ``rst_n`` asserted in each of the four
+``clk_mac`` phases and released on both ``clk_half`` phases. After each reset it reads
+``STATUS`` at once, writes and reads group entries, ``IRQ_ENABLE`` and ``IRQ_STATUS``,
+makes the four kinds of failing access and sends flits from ports 0 to 3 to all eight
+ports, one of them with a bad CRC and one to an unprogrammed group. After the first, the
+resets fall in turn while a register read waits and in mid-traffic, and after every third
+reset a write is withdrawn by ``axi_aresetn``. A difference, an unknown netlist value where the RTL's is known, a netlist
+cell without a model, a missing, short or unreadable trace, and a run that stops all fail
+the check. The same check on ``mcr_regs`` with its answer changing on every core edge
+(``tests/cases/cycle_agreement_answer_on_half_edge.sed``) must fail, and it reuses the
+netlist run.
+
 South pin order
 ---------------
 

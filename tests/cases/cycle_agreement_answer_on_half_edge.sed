@@ -1,0 +1,1 @@
+s/^    if (!half_phase) begin$/    if (1'b1) begin/

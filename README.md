@@ -223,7 +223,7 @@ threads, in the same record.
 | `tb/`, `model/` | self-checking testbench `mcr_top_tb`, transaction-level reference model, Murphi models |
 | `constraints/` | one SDC per level and mode (`func`, `shift`) |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, with settings per level |
-| `checks/` | the project's own sign-off scripts (four-state reset run, layout targets, size, flat timing, crossing skew, the MAC ports' buffers inside the partitions) |
+| `checks/` | the project's own sign-off scripts (four-state reset run, RTL against netlist cycle agreement, layout targets, size, flat timing, crossing skew, the MAC ports' buffers inside the partitions) |
 | `tests/` | the floorplan check, the scan shift and reset-through-shift simulations and the bank bit-flip harness, with failing cases in `tests/cases/` |
 | `signoff/` | sign-off configuration of each level and its locked limits, and the pending list |
 | `runs/` | table of runs, run records and layout pictures |
