@@ -136,7 +136,7 @@ module cycle_agreement_tb;
   // trace of every AXI and MAC output, recorded after each rising clk_core edge
   string trace_name;
   int trace;
-  int compare_from = -1;
+  int trace_from = -1;
 
   task automatic trace_port(input int port);
     $fwrite(trace, " %h %h %h %h %h %h %h %h", mac_clk[port], rx_credit[port], rx_ready[port], tx_data[port],
@@ -164,7 +164,7 @@ module cycle_agreement_tb;
 
   always @(posedge clk_core) begin
     #(RECORD_NS);
-    if (compare_from >= 0) begin
+    if (trace_from >= 0) begin
       $fwrite(trace, "%0d %h %h %h %h %h %h %h %h %h %h", cycle, irq, scan_out, axi_awready, axi_wready, axi_bvalid,
         axi_bresp, axi_arready, axi_rvalid, axi_rdata, axi_rresp);
       for (int port = 0; port < PORTS; port++) begin
@@ -198,9 +198,9 @@ module cycle_agreement_tb;
                                                          input int class_bit, input bit good_crc);
     logic [32*WORD_BITS-1:0] flit;
     logic [31:0] crc;
-    flit[63:0] = {filler() >> 22, 6'd30, 4'd3, 1'b0, 1'(class_bit), 10'(group)};
+    flit[63:0] = {42'(filler()), 6'd30, 4'd3, 1'b0, 1'(class_bit), 10'(group)};
     for (int w = 1; w < WORDS; w++) begin
-      flit[WORD_BITS * w +: WORD_BITS] = {8'(port), 8'(number), 8'(w), 8'hA5, filler() >> 32};
+      flit[WORD_BITS * w +: WORD_BITS] = {8'(port), 8'(number), 8'(w), 8'hA5, 32'(filler())};
     end
     crc = flit_crc(flit);
     flit[WORD_BITS * (WORDS - 1) +: 32] = good_crc ? crc : ~crc;
@@ -576,8 +576,8 @@ module cycle_agreement_tb;
     repeat (8) half_edge();
     axi_aresetn = 1'b1;
     repeat (60) @(negedge clk_core);
-    compare_from = cycle + 1;
-    $display("cycle_agreement: trace from cycle %0d", compare_from);
+    trace_from = cycle + 1;
+    $display("cycle_agreement: trace from cycle %0d", trace_from);
 
     for (int number = 0; number < EPOCHS; number++) begin
       epoch(number);
@@ -587,7 +587,7 @@ module cycle_agreement_tb;
     for (int port = 0; port < PORTS; port++) begin
       $display("cycle_agreement: port %0d sent %0d flits and took %0d", port, sent_flits[port], seen_flits[port]);
     end
-    $display("cycle_agreement: %0d AXI accesses, trace of cycles %0d to %0d in %s", accesses, compare_from, cycle,
+    $display("cycle_agreement: %0d AXI accesses, trace of cycles %0d to %0d in %s", accesses, trace_from, cycle,
       trace_name);
     $fclose(trace);
     $finish(0);
