@@ -196,9 +196,9 @@ first pass read 133.3 mW; it was not broken down in this run.
 Own scripts
 -----------
 
-``make signoff-scripts`` on the same folder. The four-state runs, the layout targets and
-the scan shift of all 8 top chains (4,743 or 4,744 flops each; 10 top flops on no chain)
-pass, and every check fails on its bad case. Flat timing fails with 7 misses (setup
+``make signoff-scripts`` on the same folder. The four-state runs, the layout targets (SLVT
+in the partition 0%, in the top 1.5% or 606 cells, over the whole design 0.3%) and the scan
+shift of all 8 top chains (4,743 or 4,744 flops each; 10 top flops on no chain) pass, and every check fails on its bad case. Flat timing fails with 7 misses (setup
 -118.2 ps at SS; hold -43.0 ps at FF in both modes and -15.3 ps at SS in shift;
 ``clk_core`` insertion 631.9 ps; ``clk_core`` skew 569.7 ps at SS over every register,
 divider registers included). The per-partition crossing skew passes::

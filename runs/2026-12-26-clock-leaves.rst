@@ -198,9 +198,11 @@ Run as the make targets of ``signoff-scripts`` one by one, with ``OWN_THREADS=2`
       shift fast: hold WNS -32.5 ps, TNS -9334.8 ps, 547 endpoints failing
       flat_timing: FAIL, 4 failures (extracted parasitics)
 
-  On s6m it read insertion 631.9 ps, skew 112.4 ps (SS), hold -43.0 ps at FF in func (96
-  endpoints) and in shift (601). Domain skew now passes; insertion, setup and fast-corner
-  hold do not.
+  On s8 it also read ``clk_mac`` insertion 619.2 to 636.3 ps and ``clk_half`` 582.2 ps at
+  SS, domain skew 19.5 ps in ``clk_mac`` and 6.2 ps in ``clk_half``, and 38.4 ps (SS) and
+  37.7 ps (FF) at its ``clk_half`` crossing pairs. On s6m it read insertion 631.9 ps, skew
+  112.4 ps (SS), hold -43.0 ps at FF in func (96 endpoints) and in shift (601). Domain skew
+  now passes; insertion, setup and fast-corner hold do not.
 * ``checks-broken``: every check fails on its case.
 * Scan shift: the partition's chain and the top's 8 chains (4,743 or 4,744 flops) pass,
   and both fail on their cases.

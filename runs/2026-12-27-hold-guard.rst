@@ -102,7 +102,7 @@ H6: hold at FF in shift with the guard
 ``REPAIRS="hold"`` at FF in shift on H5: hold -5.15 ps (TNS -17.7 ps) before; 50 hold
 buffers for 61 endpoints under the 8 ps margin (estimate +8.1 ps). The guard sees setup in
 shift, on the scan clock, whose slack is large; it does not see setup in func on the same
-data paths.
+data paths. On x1h its 50 buffers cost no func endpoint.
 
 On its extraction: hold -5.30 ps at FF in shift at one endpoint, ``u_port7/rd_data[60]``,
 whose path from ``port_column[7].u_column/_694_`` is the same cell for cell in H5 and H6:
@@ -144,7 +144,8 @@ of its log.
   wire length), as a hand build must.
 
 Verdict: SIGNOFF FAIL, 25 checks passing; failed clocks (the pending row) and record; open
-slack and electrical (``port_buffers``, 'tool:'). The picture in ``runs/mcr_top-final.png``
+slack and electrical (``port_buffers``, 'tool:'). Flat timing on x1h read 681.5 ps of
+``clk_core`` insertion (limit 600 ps). The picture in ``runs/mcr_top-final.png``
 is drawn from x1h's GDS.
 
 The chain as make stages, and full14
@@ -167,11 +168,12 @@ started again on d776375; every stage before the ECO kept its hash. Partition: S
 the same file as full12's. Top: global route 2,805 s, detailed route clean; the ECO's first
 session read setup -33.41 ps and hold at SS -51.14 ps before (x1's figures) and -28.66 ps
 (TNS -224.3 ps) and -3.33 ps on its extraction (1,497 s); the second session (one stop at a
-pin, routed again) +10.33 ps and +12.86 ps (2,541 s). The third (hold at FF in func with
-``far_sinks``, 1,301 s) found hold -46.15 ps at 504 endpoints, buffered ``_1378_``'s clock pin
-(141.1 ps of slew at FF), and inserted 1,194 hold buffers under the guard (derated setup
--159.1 ps), leaving every endpoint at +15.0 ps on its own estimate; the router cleared 11,310
-violations in seven iterations. On its extraction, hold at FF read -36.82 ps (TNS -66.9 ps)
+pin, routed again; ``late_nets`` split one lane net) +10.33 ps and +12.86 ps (2,541 s). The
+third (hold at FF in func with ``far_sinks``, 1,301 s) found hold -46.15 ps at 504
+endpoints, buffered ``_1378_``'s clock pin (141.1 ps of slew at FF), and inserted 1,194
+hold buffers under the guard (derated setup -159.1 ps), leaving every endpoint at +15.0 ps
+on its own estimate; the router cleared 11,310 violations in seven iterations. On its
+extraction, hold at FF read -36.82 ps (TNS -66.9 ps)
 at two endpoints only, ``_1378_``'s scan and data inputs (-36.8 ps and -30.1 ps), while the
 next endpoint read +1.9 ps: the clock reached ``_1378_`` at 452.9 ps at FF through 45.3 ps of
 wire before its new buffer (136.4 ps of slew at the buffer's input) and 29.9 ps in it, which

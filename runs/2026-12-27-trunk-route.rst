@@ -38,8 +38,16 @@ equivalence, RTL and mutants. It is open on:
 * electrical: the 'tool:' row of ``port_buffers`` (the own check passes).
 
 The own scripts fail in ``flat_timing`` (14 failures, below) and in the per-partition report
-of ``make crossing-skew`` (``clk_half`` 74.5 ps at FF; every partition 38.9 ps at SS and
-31.0 ps at FF); the rest pass, and each fails on its bad case.
+of ``make crossing-skew`` (``clk_half`` 33.8 ps at SS and 74.5 ps at FF; every partition
+38.9 ps at SS and 31.0 ps at FF); the rest pass, and each fails on its bad case.
+
+full14 was made by several invocations of make over two working sessions, each going on
+from the stages that had ended (the top's third ECO session ran twice, once before and once
+after the far clock sinks moved to the second). Its stage times: the partition about 55
+minutes; the top's placement and trees 20 minutes, global route 47 minutes, detailed route
+37 minutes, the ECO sessions 18 to 43 minutes each, the final stage one minute and the
+top's sign-off 32 minutes, then the own scripts and the hand-off views. With the seven sessions
+now in the chain, a whole build is about eight hours, longer than a working session.
 
 The setup miss is the one x1f had before its hand session H4. The first session at FF met
 hold with 567 buffers, eight of which sit on the worst path, from the ``clk_half`` register
