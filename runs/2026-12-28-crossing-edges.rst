@@ -1,0 +1,88 @@
+Crossing signals off their sampling edges, and the AXI access without a handshake
+================================================================================
+
+The RTL of both levels changed in four places, and the clean build ``full18`` (``make -j2
+RECORD=--record signoff`` on a clean clone of commit 5fa9829, twelve threads a session)
+was started on it.
+
+Causes and fixes
+----------------
+
+The AXI4-Lite block left its address state for the access state on the edge after it
+raised the readies, and captured the address and data there, without looking at the
+valids again. Valid holds until ready in operation but not across ``axi_aresetn``, whose
+pin register puts the state's reset one ``clk_half`` edge after the master has dropped its
+valids. A write offered for one edge and withdrawn by ``axi_aresetn`` was then performed on
+whatever the idle lines held (GROUP[950] read 0x00000CD4 where 0x0000067E was expected).
+``mcr_axi`` now takes the access only with its valids high at that edge and otherwise
+returns to idle.
+
+``clk_half`` and each partition's ``clk_mac`` are outputs of ``clk_core`` registers. In RTL
+simulation such a clock rises after the core registers of the same edge have updated, so a
+core signal that changes at a shared edge is taken new by the RTL and old by the netlist,
+as static timing times it. Five groups did so: the register block's answers to the AXI
+block (``access_done``, ``access_response``, ``access_read_data``, ``access_allowed``),
+``mac_reset``, ``credit_request`` and the TX hold flags (``hold_valid``, ``hold_sof``,
+``hold_eof``), the last three through their reset only. The answers now change only where
+``half_phase`` (the phase register beside ``half_sync_q``, which had no load) shows no
+``clk_half`` edge, and the partition's signals are set or cleared in reset only where
+``mac_count`` is not 1.
+
+The group-table macros were the capture registers of a ``clk_half`` to ``clk_core``
+crossing that no report measured, since the crossing-skew report left out every capture on
+an SRAM. The register block now registers the table access on ``clk_core`` in the odd
+cycle before its slot, and the crossing-skew report fails where a crossing ends at an SRAM
+pin. ``make crossing-memory`` applies that rule to the synthesis netlists in CI.
+
+Tests and results
+-----------------
+
+=====================================  ==================================  ==================
+test                                   before the fix                      after
+=====================================  ==================================  ==================
+bench ``resets``: a write withdrawn    fails: GROUP[950] reads 00000cd4    passes
+by ``axi_aresetn`` (bench of 5fa9829   at cycle 6480
+on the RTL of 9bcc0b9)
+RTL assertions at the sampling edges   fails in all 12 bench runs          passes, 16 of 16
+(RTL of 9bcc0b9 with the assertions,   (``half_edge_done``, and            bench items
+commit 793251b)                        ``half_edge_response`` in table)
+the same assertions on the RTL with    fails in ``resets``                 passes
+the register block and ``mac_reset``   (``mac_edge_credit_request`` at
+fixed (commit 01b1311)                 1,379 ns) and ``reset_sweep``
+                                       (``mac_edge_hold_control`` at
+                                       856 ns)
+``make crossing-memory`` on the        fails at 23 pins of each of the     passes, and fails
+synthesis netlists                     four group-table macros (addr_in,   on its bad case
+                                       wd_in, ce_in, we_in from clk_half)
+=====================================  ==================================  ==================
+
+``make cycle-agreement`` (RTL against the synthesized netlists, cycle by cycle at the
+AXI4-Lite and MAC ports, netlist registers taking the value from before a shared edge)
+reads 36,560 differences in 73 of 74 signals on the RTL of 9bcc0b9 and its own netlists.
+The first is every port's ``rx_ready`` and ``tx_ready`` falling after the first ``rst_n``
+at cycle 126 in the RTL and 131 in the netlist, then ``axi_arready`` from cycle 383 (the
+first access after the table clear), and in the resets released on the odd ``clk_half``
+phase every GROUP write answers 4 cycles after AWREADY in the RTL and 6 in the netlist. On
+commit 3af9edb it reads no difference over cycles 118 to 5885 (244 AXI accesses, 88 flits
+in and 136 out; 871 s at one thread), and it fails on its bad case (``axi_bvalid`` differs
+in 268 cycles). The same check with full18's routed partition netlist in place of the
+synthesized one also reads no difference.
+
+The own four-state check then failed on the RTL of 5fa9829 (40 failures in 65 control
+outputs, every ``rx_ready`` and ``tx_ready`` unknown): ``mac_reset`` was set only where
+``mac_count`` is not 1, and ``mac_count`` runs unknown in simulation until the release
+edge restarts it. Commit af6ca52 also sets ``mac_reset`` on the release edge, at which
+``clk_mac`` does not rise either. In two-state logic this changes nothing, since a reset of
+four core edges has set ``mac_reset`` before its release. The check then passes (65 control
+outputs known, the last at cycle 4 after the release).
+
+On commit 3af9edb, ``make -j2 THREADS=2 PORT_VIEWS=views ci`` passes on a clean clone with
+an empty HOME, the cycle agreement and its bad case among its targets.
+
+full18
+------
+
+full18 is built from commit 5fa9829, whose RTL differs from the later commits only in the
+set condition of ``mac_reset`` above.
+
+.. full18 results

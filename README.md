@@ -124,7 +124,7 @@ command, which is the project's sign-off and is required. `make model` needs Deb
 | command | what it does |
 |---|---|
 | `.ci/run` | the test command, which installs the Debian packages that it needs and runs `make -j4 THREADS=4 PORT_VIEWS=views ci` |
-| `make PORT_VIEWS=views ci` | `signoff run --only lock,design,bench,mutants,coverage` at both levels, the partition through global placement with its constraint checks in both modes, the floorplan checks of the partition and of the top (on the placed partition's views) with their failing cases, `signoff run --early` on the placed partition and the synthesized top, and `make crossing-memory` |
+| `make PORT_VIEWS=views ci` | `signoff run --only lock,design,bench,mutants,coverage` at both levels, the partition through global placement with its constraint checks in both modes, the floorplan checks of the partition and of the top (on the placed partition's views) with their failing cases, `signoff run --early` on the placed partition and the synthesized top, `make crossing-memory` and `make cycle-agreement` |
 | `make report-mcr_port report-mcr_top` | both levels through detailed placement, with timing, overflow and cut reports |
 | `make final-mcr_port scan-test-mcr_port` | the partition to GDS, netlist, SPEF, LEF and Liberty, and the scan shift simulation |
 | `make cts-mcr_top global-mcr_top route-mcr_top final-mcr_top` | the top's chains, trees (the partition trunk routed first on M6 and M7) and hold repair, global route with repair on its parasitics, detailed route and GDS, on the routed partition's views |
@@ -135,7 +135,7 @@ command, which is the project's sign-off and is required. `make model` needs Deb
 | `make -j2 handoff` | GDS, LEF, Liberty (SS and FF, `func` and `shift`), netlists, SPEF and SDC of both levels, read back by `handoff-check` |
 | `make crossing-skew`, `make mac-pins-check` | skew between `clk_core` and each divided clock at its crossings, per partition, failing where a crossing ends at an SRAM, and the south pin order compared with `doc/mac_pins.rst` |
 | `make crossing-memory` | on the synthesis netlists, no crossing between `clk_core` and a divided clock may end at an SRAM, with its failing case (group-table SRAM 0 clocked by `clk_half`) |
-| `make cycle-agreement` <!-- cycle-agreement --> | RTL and synthesis netlist of `mcr_top` simulated on the same stimulus, AXI and MAC outputs compared cycle by cycle, with its failing case |
+| `make cycle-agreement` | RTL and synthesis netlist of `mcr_top` simulated on the same stimulus, AXI and MAC outputs compared cycle by cycle, with its failing case |
 | `make shift-reset-mcr_top`, `make buffer-fault-test` | every partition held in reset through a scan shift of the final netlist, and a bit flipped in a bank (R10) |
 | `make final-picture-mcr_port final-picture-mcr_top` | the routed layout pictures in `runs/`, drawn from each GDS |
 | `make signoff-own`, `make checks-broken` | the own sign-off scripts, and each of them failing on its case |
