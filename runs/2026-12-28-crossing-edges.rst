@@ -85,4 +85,42 @@ full18
 full18 is built from commit 5fa9829, whose RTL differs from the later commits only in the
 set condition of ``mac_reset`` above.
 
-.. full18 results
+The partition signed off (SIGNOFF PASS, 26 checks): setup +19.4 ps at SS, hold +7.2 ps at
+FF in shift, 18,395 logic and 21,181 placed cells, 62.2% utilization, IR drop 0.15%, 11.07
+mW. Its stages took 50 minutes at twelve threads (route 650 s, ECO 1,363 s).
+
+The top ran through placement, the tree stage (359 s) and the global stage (954 s). The
+trunk to the partitions, routed first, read 147.9 ps on its extraction against 202.6 ps on
+the placement estimate, and the trees balanced to 464.2 ps at the partitions (229.1 ps at
+their pins), the registers at 428.2 ps. The global stage left no congested gcell before or
+after its repairs, and read setup -371.2 ps before them and +20.5 ps after, hold -9.9 ps
+(SS, global-route parasitics). full14's global stage read -74.8 ps after its repairs.
+
+The detailed route did not converge. Its violations after each iteration:
+
+=========  ======  =====  =====  =====  =====  =====  =====  =====  =====  =====
+iteration  1       2      3      4      5      6      7      8      9      10
+=========  ======  =====  =====  =====  =====  =====  =====  =====  =====  =====
+full18     6,170   4,352  2,252  1,760  1,627  1,551  1,517  1,487  1,430  1,356
+=========  ======  =====  =====  =====  =====  =====  =====  =====  =====  =====
+
+full14 had 89 at its fourth iteration. At the sixth, 665 of the 1,627 were shorts on M6
+and 243 end-of-line keep-outs on M6. The stage was stopped after its tenth iteration (about
+seven minutes each, 22 GB).
+
+The first iteration was run again on the same global database with the router's report
+written (the same 6,170 violations). 1,209 of them lie on M6, and 1,129 of those lie
+between x = 250 and 350 um and y = 105 and 140 um, the band of the four group-table
+macros (x = 273 to 343 um), whose obstructions cover M1 to M4, so that M6 is the only
+horizontal layer across them. The nets named most are ``wr_data`` (600 markers),
+``bank_column[*].u_bank_column/write_word`` (147) and the group table's ``macro_data``
+(78), the write data that crosses the strip from the centre to the bank pairs at both
+ends. The global route sets no adjustment on M6 and M7, as in full14.
+
+Three changes since full14's route lie on this path: the trunk routed first (its 16 M6
+segments lie at y = 88 um, outside the band, and touch no supply strap), the repairs of
+the global stage inside the incremental route (commit 0ab2169, never routed in detail
+before full18), and the table access registered in the register block. Which of them
+causes the markers is not yet known.
+
+.. x18a

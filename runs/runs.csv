@@ -97,3 +97,6 @@ date,level,stage,build,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_a
 2026-12-27,mcr_top,eco,x15e (full14's first ECO database; far_sinks alone in func at SS; the far sink moved to an earlier leaf),-28.65,-226.35,-3.31,,0,,,2026-12-27-trunk-route.rst (on the session's extraction; the register's clock at 552.0 ps late arrival with 20.2 ps of slew)
 2026-12-27,mcr_top,eco,x15e (full14's first ECO database; far_sinks alone in func at SS; the far sink's buffer fed by its leaf's input net, now only where no near leaf serves),-42.89,-511.78,-3.31,,0,,,2026-12-27-trunk-route.rst (on the session's extraction; the register at 630.4 ps; its leaf's sibling leaves 5 to 15 ps later)
 2026-12-27,mcr_top,global,x15f (full15's second tree stage with the trunk at the default rule; repair_design inside the incremental route; eight threads),-22.54,-42.34,-85.70,0,,,,2026-12-27-trunk-route.rst (after the repairs; hold on the global-route estimate; 28 minutes against over an hour in repair_design alone outside the incremental route)
+2026-12-28,mcr_port,signoff,full18 (make -j2 RECORD=--record signoff on a clean clone of commit 5fa9829; twelve threads),19.37,0,7.24,,0,3149.0,21181,2026-12-28-crossing-edges.rst (SIGNOFF PASS; setup at SS in func; hold at FF in shift)
+2026-12-28,mcr_top,global,full18 (clean clone of commit 5fa9829; trunk routed first; repairs inside the incremental route),20.52,0.00,-9.91,0,,,,2026-12-28-crossing-edges.rst (after the repairs; -371.18 ps before them)
+2026-12-28,mcr_top,route,full18 (clean clone of commit 5fa9829; stopped after the tenth iteration),,,,,1356,,,2026-12-28-crossing-edges.rst (did not converge: 6170 after the first iteration; 1209 on M6 there; 1129 of them over the group-table band)

@@ -17,23 +17,29 @@ the final stage's commands made of that database by hand.
 
 ## Status
 
-The design is **not signed off**. The RTL and one check changed after the last whole
-build, so no layout of this RTL is signed off. The changes are these:
+The design is **not signed off**. The RTL changed after the last whole build (full14) in
+these ways:
 
 * The AXI4-Lite block takes an access only while its valids are high.
 * Every `clk_core` signal that a divided clock samples (the register block's answers,
   `mac_reset`, `credit_request` and the TX hold flags) changes only on a core edge at
-  which that clock does not rise, as RTL assertions check.
+  which that clock does not rise, as RTL assertions check, and `mac_reset` is also set on
+  the release edge, so that four-state simulation leaves reset with it known.
 * The group-table access is registered on `clk_core` before the macros.
-* The crossing-skew report fails where a crossing ends at an SRAM.
 
-The flow has also changed since full14 (the trunk routed first, the `clk_half` line split
-between the corners, seven ECO sessions), and no routed build has these changes yet.
+The crossing-skew report now fails where a crossing ends at an SRAM, and `make
+cycle-agreement` holds the RTL and the synthesized netlists to the same outputs cycle by
+cycle.
 
-<!-- full18 -->
-The clean build full18 (`make -j2 RECORD=--record signoff` on a clean clone of commit
-5fa9829) reached the stage ___. The partition is ___ and the top is ___, with ___.
-<!-- /full18 -->
+The clean build full18 (commit 5fa9829, whose RTL differs from this commit's only in the
+release-edge set of `mac_reset`) signed the partition off (SIGNOFF PASS, 26 checks, setup
++19.4 ps, hold +7.2 ps). Its top met setup after the global stage's repairs (+20.5 ps,
+hold -9.9 ps before the ECO, no congested gcell), but its detailed route did not converge
+(1,356 violations after ten iterations), and it was stopped there. The markers lie on M6
+over the group-table macros, the only horizontal layer across them, on the write data to
+the bank pairs (`runs/2026-12-28-crossing-edges.rst`). No layout of the current RTL has
+been routed or signed off.
+<!-- x18a -->
 
 The latest whole build is full14, on the earlier RTL. The partition signs off (SIGNOFF
 PASS, 26 checks). The top is SIGNOFF OPEN with 26 checks passing, among them `levels`,
@@ -50,7 +56,7 @@ on a pending row that it asked to remove and on an earlier build's recorded figu
 
 | run | what was built | record |
 |---|---|---|
-| full18 | `make -j2 RECORD=--record signoff` on a clean clone of commit 5fa9829 | to follow |
+| full18 | `make -j2 RECORD=--record signoff` on a clean clone of commit 5fa9829, twelve threads: the partition signed off, the top stopped in its detailed route | `runs/2026-12-28-crossing-edges.rst` |
 | full14 | `make -j2 RECORD=--record signoff` on a clean clone of commit 10dcc74, brought to commit 574d172 for its last stages (the scripts of commit 62ec6d6), both levels to GDS, sign-off with `--record`, own scripts and hand-off views | `runs/2026-12-27-hold-guard.rst`, `runs/2026-12-27-trunk-route.rst` |
 | x15d | full14's placed top through the tree and global stages of commit d9d1004 (trunk routed first), by hand at six threads | `runs/2026-12-27-trunk-route.rst` |
 | x1h | x1 after its hand ECO sessions E1, E1b, E1c and H1 to H6 (ECO scripts up to commit 7b4750b), taken through the final stage by hand and signed off in full (sign-off 1.6d) with full14's partition | `runs/2026-12-27-hold-guard.rst`, `runs/2026-12-27-x1h-signoff.txt` |
@@ -59,8 +65,8 @@ on a pending row that it asked to remove and on an earlier build's recorded figu
 | s8 | the second floorplan's routed top with the partition views of commit fc6433c, through the ECO chain of its record by hand, signed off with `--record` | `runs/2026-12-26-clock-leaves.rst` |
 | second floorplan | build `s6`, made from commit d23f7e0 on with the scripts and settings of commit 25293ec, both levels routed and signed off | `runs/2026-12-25-second-floorplan.rst` |
 
-Every run is listed in `runs/runs.csv`, and the figures of the last recorded sign-off
-(full14) stand in `runs/signoff.csv`.
+Every run is listed in `runs/runs.csv`. The last recorded sign-off figures stand in
+`runs/signoff.csv`, the partition's from full18 and the top's from full14.
 
 ## Targets and results
 
@@ -73,20 +79,20 @@ sign-off's extraction.
 | TX and RX rate, workload run | 100% | 100% and 100% at both levels | full14 |
 | lookup latency | 6 cycles, all children together | 5 cycles by the pipeline, RTL assertion of 6 holds | every bench run |
 | release latency | 6 cycles | 3 cycles by the pipeline, RTL assertion of 6 holds | every bench run |
-| partition size | about 20,000 cells | 19,686 synthesized, 18,381 logic, 21,122 placed | full14 (synthesized), second floorplan |
+| partition size | about 20,000 cells | 19,708 synthesized, 18,395 logic, 21,181 placed | full18 |
 | top size | 31,000 logic cells planned (about 19,000 in the requirements) | 32,930 synthesized, 30,530 logic, 41,545 placed | full14 (synthesized), second floorplan |
 | outline | 4:1, at most 95,000 um2 | 616.19 x 153.63 um, 94,666 um2, 4.01:1 | second floorplan, full14 |
 | partition outline and start utilization | 58%, at most 5,600 um2 | 64.37 x 84.24 um, 5,422 um2, 57.98% (61.68% routed) | second floorplan |
 | channels between partitions | 12 um | 11.66 um | second floorplan |
 | top rows before the tree, every region | 45% | 37.1% worst (gap of bank pair 4) | second floorplan |
 | SLVT share | 35% | top 6.4%, whole design 1.3%, partition 0% | s9h, second floorplan (partition) |
-| partition sign-off | SIGNOFF PASS | PASS with setup +18.6 ps, hold +5.7 ps (FF, shift), DRC and LVS clean | full14 |
-| partition power and IR drop | 1.0% drop | 11.12 mW, 0.20% | full14 (power), second floorplan |
+| partition sign-off | SIGNOFF PASS | PASS with setup +19.4 ps, hold +7.2 ps (FF, shift), DRC and LVS clean (full14: +18.6 ps, +5.7 ps) | full18, full14 |
+| partition power and IR drop | 1.0% drop | 11.07 mW, 0.15% | full18 |
 | top sign-off | SIGNOFF PASS | OPEN, 26 checks passing, open on slack and `port_buffers` | full14 |
 | top setup | 0 | -68.5 ps at 20 of 13,877 endpoints (-10.0 ps at one on x1h) | full14, x1h |
 | top hold | 0 | -0.8 ps at FF in `func`, -4.8 ps at FF in `shift` | full14 |
-| top global route | no overflow | none | x1, x15d |
-| top detailed route, DRC, LVS | no violation | 0 violations, DRC and LVS clean | full14 |
+| top global route | no overflow | none, before and after the repairs | full18, x15d |
+| top detailed route, DRC, LVS | no violation | 0 violations, DRC and LVS clean (full18 stopped at 1,356 violations after ten iterations) | full14, full18 |
 | top static IR drop | 2% | 1.31% (passes in full14) | second floorplan, full14 |
 | slew | 320 ps | no pin over at any corner in either mode | full14 |
 | clock slew | 60 ps | passes at both levels (partition 44.8 ps at TT) | full14, second floorplan |
@@ -190,15 +196,20 @@ Each miss below stands in `signoff/pending` under the key given in parentheses.
   sinks. Massif-MCR specification, Clock tree and budgets leaves the divider out, as flat
   timing does.
 
-Two limits of the flow are no sign-off miss and have no pending row:
+These are open without a sign-off row, since no sign-off has run on them:
 
+* The top's detailed route with the current flow does not converge (full18, on the RTL of
+  commit 5fa9829, 1,356 violations after ten iterations, most of them on M6 over the
+  group-table macros), so no top of the changed RTL has an ECO, a final stage or a
+  sign-off.
 * Global route by layer resistance is not in the flow (`global_route_options` is empty).
   On x1 it took setup before the repairs from -427.2 ps to -131.1 ps, but the repairs'
   incremental route then stopped with GRT-0183 in four runs, a fault of the global router
   that was fixed after this machine's OpenROAD was built.
-* A whole build takes about seven to eight hours, which is longer than a working session.
-  full14 ran over two sessions, and each invocation of make went on from the finished
-  stages.
+* A whole build takes longer than a working session. full14 ran over two sessions, each
+  invocation of make going on from the finished stages. In full18 the partition took 50
+  minutes and the top reached its detailed route 80 minutes after the start. full14's ECO
+  sessions took 18 to 43 minutes each, and the chain now has seven.
 
 The closed items are these:
 
