@@ -76,6 +76,14 @@ edge restarts it. Commit af6ca52 also sets ``mac_reset`` on the release edge, at
 four core edges has set ``mac_reset`` before its release. The check then passes (65 control
 outputs known, the last at cycle 4 after the release).
 
+The cycle agreement leaves these unchecked: the first 117 cycles (the power-up reset, before
+which the RTL holds unknown values that the netlist need not share), test mode and a stopped
+``half_sync``, receive traffic on ports 4 to 7, and the clock-gate and high-latch models,
+which the synthesized netlists do not use (the latch and scan-flop models run only when a
+routed partition netlist is given by hand). After the first difference the two runs drift
+apart, so the later counts include knock-on differences. Its argument parsing and its
+elaboration step repeat those of the four-state check.
+
 On commit 3af9edb, ``make -j2 THREADS=2 PORT_VIEWS=views ci`` passes on a clean clone with
 an empty HOME, the cycle agreement and its bad case among its targets.
 
@@ -120,7 +128,36 @@ ends. The global route sets no adjustment on M6 and M7, as in full14.
 Three changes since full14's route lie on this path: the trunk routed first (its 16 M6
 segments lie at y = 88 um, outside the band, and touch no supply strap), the repairs of
 the global stage inside the incremental route (commit 0ab2169, never routed in detail
-before full18), and the table access registered in the register block. Which of them
-causes the markers is not yet known.
+before full18), and the table access registered in the register block.
 
-.. x18a
+x18a: a new global route of the repaired netlist
+------------------------------------------------
+
+In the trial ``x18a`` the same global database was routed again from the start with the
+global stage's settings (7 min 54 s, no overflow, M6 at 25.6% against 25.57%) before the
+filler and the detailed route, at twelve threads:
+
+=============================  ========  =========  ==============
+after iteration                0         1          M6 after 1
+=============================  ========  =========  ==============
+full18 (incremental guides)    29,478    6,170      1,209
+x18a (new global route)        19,584    2,091      47
+=============================  ========  =========  ==============
+
+.. x18a iterations
+
+The guides of the repairs' incremental routes are therefore the cause, and not the trunk or
+the register block. The global stage now ends with a new global route of the repaired
+netlist, and reports its timing on that route (the commit of this record). No whole build has
+run with it yet.
+
+full19: the partition of the final RTL
+--------------------------------------
+
+``full19`` (``make THREADS=3 signoff-mcr_port`` on a clean clone of commit 2bb91e5, three
+threads beside full18) took the partition of the final RTL through its stages (route
+2,068 s, ECO 4,829 s) and sign-off: 26 checks pass, setup +22.1 ps at SS, hold +0.4 ps at
+SS in shift, 18,342 logic and 21,001 placed cells, IR drop 0.12%, 11.03 mW. Its ``record`` check
+fails, since it ran without ``--record`` on a clone whose ``runs/signoff.csv`` held
+full14's figures (``bench_workload_from_ns`` 1,775 against 1,556). Its worst hold is
+6.8 ps below full18's (+7.2 ps at FF in shift), at another thread count.

@@ -100,6 +100,19 @@ foreach file [list $reports.congestion_design.rpt $reports.congestion_timing.rpt
   }
 }
 
+# A new route of the repaired netlist gives the detailed router its guides. With the
+# incremental routes' guides the write data crossed the group-table macros on M6, the only
+# horizontal layer over them, and the detailed route did not converge (full18).
+file delete $reports.congestion_final.rpt
+global_route -congestion_report_file $reports.congestion_final.rpt -congestion_iterations 100 -allow_congestion \
+  {*}$global_route_options
+grt::set_resistance_aware 0
+set overflow [congested $reports.congestion_final.rpt]
+puts "global route of the repaired netlist: $overflow congested gcells"
+if {$overflow} {
+  error "global route of the repaired netlist left $overflow congested gcells"
+}
+
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_tns -max

@@ -37,9 +37,11 @@ release-edge set of `mac_reset`) signed the partition off (SIGNOFF PASS, 26 chec
 hold -9.9 ps before the ECO, no congested gcell), but its detailed route did not converge
 (1,356 violations after ten iterations), and it was stopped there. The markers lie on M6
 over the group-table macros, the only horizontal layer across them, on the write data to
-the bank pairs (`runs/2026-12-28-crossing-edges.rst`). No layout of the current RTL has
-been routed or signed off.
-<!-- x18a -->
+the bank pairs (`runs/2026-12-28-crossing-edges.rst`). The guides of the global stage's
+incremental routes were the cause: routed again from the start (x18a), the same database
+left 2,091 violations after the first iteration against 6,170, and 47 on M6 against 1,209.
+The global stage now ends with that new route. The partition of this commit's RTL passes
+every sign-off check but `record` (full19, hold +0.4 ps), and no top of it has been built.
 
 The latest whole build is full14, on the earlier RTL. The partition signs off (SIGNOFF
 PASS, 26 checks). The top is SIGNOFF OPEN with 26 checks passing, among them `levels`,
@@ -57,6 +59,8 @@ on a pending row that it asked to remove and on an earlier build's recorded figu
 | run | what was built | record |
 |---|---|---|
 | full18 | `make -j2 RECORD=--record signoff` on a clean clone of commit 5fa9829, twelve threads: the partition signed off, the top stopped in its detailed route | `runs/2026-12-28-crossing-edges.rst` |
+| x18a | full18's global database routed again from the start, then three detailed-route iterations, by hand at twelve threads | `runs/2026-12-28-crossing-edges.rst` |
+| full19 | `make THREADS=3 signoff-mcr_port` on a clean clone of commit 2bb91e5 (the current RTL), partition only | `runs/2026-12-28-crossing-edges.rst` |
 | full14 | `make -j2 RECORD=--record signoff` on a clean clone of commit 10dcc74, brought to commit 574d172 for its last stages (the scripts of commit 62ec6d6), both levels to GDS, sign-off with `--record`, own scripts and hand-off views | `runs/2026-12-27-hold-guard.rst`, `runs/2026-12-27-trunk-route.rst` |
 | x15d | full14's placed top through the tree and global stages of commit d9d1004 (trunk routed first), by hand at six threads | `runs/2026-12-27-trunk-route.rst` |
 | x1h | x1 after its hand ECO sessions E1, E1b, E1c and H1 to H6 (ECO scripts up to commit 7b4750b), taken through the final stage by hand and signed off in full (sign-off 1.6d) with full14's partition | `runs/2026-12-27-hold-guard.rst`, `runs/2026-12-27-x1h-signoff.txt` |
@@ -198,10 +202,11 @@ Each miss below stands in `signoff/pending` under the key given in parentheses.
 
 These are open without a sign-off row, since no sign-off has run on them:
 
-* The top's detailed route with the current flow does not converge (full18, on the RTL of
-  commit 5fa9829, 1,356 violations after ten iterations, most of them on M6 over the
-  group-table macros), so no top of the changed RTL has an ECO, a final stage or a
-  sign-off.
+* No top of the changed RTL has been routed, so none has an ECO, a final stage or a
+  sign-off. full18's detailed route (RTL of commit 5fa9829) did not converge on the
+  incremental routes' guides (1,356 violations after ten iterations, most of them on M6
+  over the group-table macros). The global stage now ends with a new global route, which
+  x18a tried on the same database through three iterations only.
 * Global route by layer resistance is not in the flow (`global_route_options` is empty).
   On x1 it took setup before the repairs from -427.2 ps to -131.1 ps, but the repairs'
   incremental route then stopped with GRT-0183 in four runs, a fault of the global router
