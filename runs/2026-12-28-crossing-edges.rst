@@ -137,14 +137,15 @@ In the trial ``x18a`` the same global database was routed again from the start w
 global stage's settings (7 min 54 s, no overflow, M6 at 25.6% against 25.57%) before the
 filler and the detailed route, at twelve threads:
 
-=============================  ========  =========  ==============
-after iteration                0         1          M6 after 1
-=============================  ========  =========  ==============
-full18 (incremental guides)    29,478    6,170      1,209
-x18a (new global route)        19,584    2,091      47
-=============================  ========  =========  ==============
+=============================  ========  =========  ======  ======  ==============
+after iteration                0         1          2       3       M6 after 1
+=============================  ========  =========  ======  ======  ==============
+full18 (incremental guides)    29,478    6,170      4,352   2,252   1,209
+x18a (new global route)        19,584    2,091      1,197   104     47
+=============================  ========  =========  ======  ======  ==============
 
-.. x18a iterations
+x18a stopped at its third iteration, as set, with 104 violations (full14: 89 at its
+fourth), so its convergence to none is not shown.
 
 The guides of the repairs' incremental routes are therefore the cause, and not the trunk or
 the register block. The global stage now ends with a new global route of the repaired

@@ -39,7 +39,8 @@ hold -9.9 ps before the ECO, no congested gcell), but its detailed route did not
 over the group-table macros, the only horizontal layer across them, on the write data to
 the bank pairs (`runs/2026-12-28-crossing-edges.rst`). The guides of the global stage's
 incremental routes were the cause: routed again from the start (x18a), the same database
-left 2,091 violations after the first iteration against 6,170, and 47 on M6 against 1,209.
+left 2,091 violations after the first iteration against 6,170 (47 on M6 against 1,209),
+and 104 after the third against 2,252.
 The global stage now ends with that new route. The partition of this commit's RTL passes
 every sign-off check but `record` (full19, hold +0.4 ps), and no top of it has been built.
 
@@ -206,7 +207,7 @@ These are open without a sign-off row, since no sign-off has run on them:
   sign-off. full18's detailed route (RTL of commit 5fa9829) did not converge on the
   incremental routes' guides (1,356 violations after ten iterations, most of them on M6
   over the group-table macros). The global stage now ends with a new global route, which
-  x18a tried on the same database through three iterations only.
+  x18a tried on the same database through three iterations only (104 violations left).
 * Global route by layer resistance is not in the flow (`global_route_options` is empty).
   On x1 it took setup before the repairs from -427.2 ps to -131.1 ps, but the repairs'
   incremental route then stopped with GRT-0183 in four runs, a fault of the global router
