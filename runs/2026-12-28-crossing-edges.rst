@@ -149,8 +149,17 @@ fourth), so its convergence to none is not shown.
 
 The guides of the repairs' incremental routes are therefore the cause, and not the trunk or
 the register block. The global stage now ends with a new global route of the repaired
-netlist, and reports its timing on that route (the commit of this record). No whole build has
-run with it yet.
+netlist, and reports its timing on that route.
+
+That costs setup. The new global stage, run by hand from full18's tree (``x18b``, three
+threads), read the same figures as full18 up to its repairs (setup +20.5 ps after them),
+and then on the new route's parasitics setup -227.0 ps (TNS -12,326.9 ps) and hold -35.0 ps
+at SS, with no congested gcell. The worst path is a lane from bank column 0 to port column
+6, 161.5 ps of it on one lane net behind a BUFx16f. The repairs had been made on the
+incremental routes, which gave such nets their M6 tracks over the group-table macros, and
+the new route, which the detailed router can follow, takes them elsewhere. A repair of
+setup on the new route's parasitics, and the detailed route and ECO after it, are not yet
+tried, and no whole build has run with the new route.
 
 full19: the partition of the final RTL
 --------------------------------------

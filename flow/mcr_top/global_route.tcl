@@ -102,7 +102,8 @@ foreach file [list $reports.congestion_design.rpt $reports.congestion_timing.rpt
 
 # A new route of the repaired netlist gives the detailed router its guides. With the
 # incremental routes' guides the write data crossed the group-table macros on M6, the only
-# horizontal layer over them, and the detailed route did not converge (full18).
+# horizontal layer over them, and the detailed route did not converge (full18). The repairs
+# above read the incremental routes' parasitics, so setup reads worse on this route (x18b).
 file delete $reports.congestion_final.rpt
 global_route -congestion_report_file $reports.congestion_final.rpt -congestion_iterations 100 -allow_congestion \
   {*}$global_route_options
