@@ -157,9 +157,13 @@ and then on the new route's parasitics setup -227.0 ps (TNS -12,326.9 ps) and ho
 at SS, with no congested gcell. The worst path is a lane from bank column 0 to port column
 6, 161.5 ps of it on one lane net behind a BUFx16f. The repairs had been made on the
 incremental routes, which gave such nets their M6 tracks over the group-table macros, and
-the new route, which the detailed router can follow, takes them elsewhere. A repair of
-setup on the new route's parasitics, and the detailed route and ECO after it, are not yet
-tried, and no whole build has run with the new route.
+the new route, which the detailed router can follow, takes them elsewhere.
+
+A setup repair on the new route's parasitics, inside an incremental route as in the stage
+(``x18c``, by hand on x18b's database at twelve threads: 1,280 cells resized, 167 buffers),
+took setup to -70.4 ps (TNS -253.1 ps) and hold to -15.5 ps at SS, with no congested gcell.
+Whether the detailed router can follow its incremental guides, and the ECO after it, are
+not tried, and no whole build has run with the new route.
 
 full19: the partition of the final RTL
 --------------------------------------

@@ -103,3 +103,4 @@ date,level,stage,build,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_a
 2026-12-28,mcr_top,route,x18a (full18's global database routed again from the start before the detailed route; three iterations),,,,0,104,,,2026-12-28-crossing-edges.rst (violations after the third iteration; 2091 after the first with 47 on M6 against full18's 6170 and 1209)
 2026-12-28,mcr_port,signoff,full19 (make THREADS=3 signoff-mcr_port on a clean clone of commit 2bb91e5; the final RTL),22.13,0,0.45,,0,3129.0,21001,2026-12-28-crossing-edges.rst (26 checks pass; record fails against full14's recorded figures; hold at SS in shift)
 2026-12-28,mcr_top,global,x18b (the global stage of commit dfd58a6 on full18's tree; new global route after the repairs; three threads),-226.99,-12326.92,-35.02,0,,,,2026-12-28-crossing-edges.rst (on the new route's parasitics; +20.52 ps and -9.91 ps on the incremental routes before it)
+2026-12-28,mcr_top,global,x18c (x18b's database; repair_timing -setup inside an incremental route on the new route's parasitics; twelve threads),-70.39,-253.14,-15.47,0,,,,2026-12-28-crossing-edges.rst (1280 cells resized and 167 buffers; detailed route not tried)

@@ -42,8 +42,9 @@ incremental routes were the cause: routed again from the start (x18a), the same 
 left 2,091 violations after the first iteration against 6,170 (47 on M6 against 1,209),
 and 104 after the third against 2,252.
 The global stage now ends with that new route, but on its parasitics setup reads -227.0 ps
-and hold -35.0 ps (x18b), since the repairs were made on the incremental routes; a repair
-after the new route is not yet tried. The partition of this commit's RTL passes
+and hold -35.0 ps (x18b), since the repairs were made on the incremental routes. A setup
+repair after the new route took that to -70.4 ps (x18c), and is not yet in the flow. The
+partition of this commit's RTL passes
 every sign-off check but `record` (full19, hold +0.4 ps), and no top of it has been built.
 
 The latest whole build is full14, on the earlier RTL. The partition signs off (SIGNOFF
@@ -64,6 +65,7 @@ on a pending row that it asked to remove and on an earlier build's recorded figu
 | full18 | `make -j2 RECORD=--record signoff` on a clean clone of commit 5fa9829, twelve threads: the partition signed off, the top stopped in its detailed route | `runs/2026-12-28-crossing-edges.rst` |
 | x18a | full18's global database routed again from the start, then three detailed-route iterations, by hand at twelve threads | `runs/2026-12-28-crossing-edges.rst` |
 | x18b | the global stage of commit dfd58a6 (new route at its end) on full18's tree, by hand at three threads | `runs/2026-12-28-crossing-edges.rst` |
+| x18c | a setup repair inside an incremental route on x18b's database, by hand at twelve threads | `runs/2026-12-28-crossing-edges.rst` |
 | full19 | `make THREADS=3 signoff-mcr_port` on a clean clone of commit 2bb91e5 (the current RTL), partition only | `runs/2026-12-28-crossing-edges.rst` |
 | full14 | `make -j2 RECORD=--record signoff` on a clean clone of commit 10dcc74, brought to commit 574d172 for its last stages (the scripts of commit 62ec6d6), both levels to GDS, sign-off with `--record`, own scripts and hand-off views | `runs/2026-12-27-hold-guard.rst`, `runs/2026-12-27-trunk-route.rst` |
 | x15d | full14's placed top through the tree and global stages of commit d9d1004 (trunk routed first), by hand at six threads | `runs/2026-12-27-trunk-route.rst` |
