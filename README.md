@@ -43,8 +43,8 @@ left 2,091 violations after the first iteration against 6,170 (47 on M6 against 
 and 104 after the third against 2,252. The global stage now ends with that new route, but
 on its parasitics setup reads -227.0 ps and hold -35.0 ps (x18b), since the repairs were
 made on the incremental routes. A setup repair after the new route took that to -70.4 ps
-(x18c), and is not yet in the flow. The partition of this commit's RTL passes every sign-
-off check but `record` (full19, hold +0.4 ps), and no top of it has been built.
+(x18c), and is not yet in the flow. The partition of this commit's RTL passes every
+sign-off check but `record` (full19, hold +0.4 ps), and no top of it has been built.
 
 The latest whole build is full14, on the earlier RTL. The partition signs off (SIGNOFF
 PASS, 26 checks). The top is SIGNOFF OPEN with 26 checks passing, among them `levels`,
