@@ -2085,12 +2085,17 @@ module mcr_top_tb;
   // Reset entry at the pins. entry_start (E0 in the messages) is the first edge that samples rst_n low at the
   // top's pin, and the partition's core is in reset from E0+4. From the first rising clk_mac edge at or after
   // E0+4 until their specified rise both readies must be low, so that no beat or credit is taken at that edge.
+  // Before that edge both must be high at every port, because only the resets and test_mode lower them and every
+  // entry starts from traffic with the readies up.
   longint entry_start;
   int entry_length;
   int entry_phase[8];
   longint entry_fall[8];
   longint entry_edge[8];
   bit entry_failed[8];
+  longint entry_early[8];
+  logic entry_early_rx[8];
+  logic entry_early_tx[8];
   bit entry_offered[8];
   logic entry_clock_before[8];
   logic entry_rx_before[8];
@@ -2101,16 +2106,32 @@ module mcr_top_tb;
     for (int p = 0; p < 8; p++)
       entry_offered[p] = rx_valid[p] === 1'b1 && (tx_credit[p][0] === 1'b1 || tx_credit[p][1] === 1'b1);
 
+  // ports of the first one's phase, taken out of the queue
+  function automatic string phase_group(ref int group[$]);
+    int first = group[0];
+    int count = 0;
+    string ports = "";
+    for (int i = group.size() - 1; i >= 0; i--)
+      if (entry_phase[group[i]] == entry_phase[first]) begin
+        ports = $sformatf(" %0d%s", group[i], ports);
+        group.delete(i);
+        count++;
+      end
+    return count > 1 ? {"s", ports} : ports;
+  endfunction
+
   always @(negedge clk_core) begin
     bit rose;
     bit low;
+    bit high;
+    int early[$];
     int late[$];
     int first;
-    int count;
     string ports;
     for (int p = 0; p < 8; p++) begin
       rose = mac_clk[p] === 1'b1 && entry_clock_before[p] === 1'b0;
       low = rx_ready[p] === 1'b0 && tx_ready[p] === 1'b0;
+      high = rx_ready[p] === 1'b1 && tx_ready[p] === 1'b1;
       if (entry_start >= 0 && cycle >= entry_start) begin
         if (rose && entry_phase[p] < 0)
           entry_phase[p] = int'(cycle - entry_start);
@@ -2121,6 +2142,13 @@ module mcr_top_tb;
           if (entry_rx_before[p] === 1'b1 && entry_tx_before[p] === 1'b1 && !entry_offered[p])
             fail($sformatf("rst_n of %0d edges, phase %0d: no beat and TX credit offered to port %0d at E0+%0d",
                            entry_length, entry_phase[p], p, entry_edge[p]));
+          if (entry_early[p] >= 0)
+            early.push_back(p);
+        end
+        if (entry_edge[p] < 0 && !high && entry_early[p] < 0) begin
+          entry_early[p] = cycle - entry_start;
+          entry_early_rx[p] = rx_ready[p];
+          entry_early_tx[p] = tx_ready[p];
         end
         if (entry_edge[p] >= 0 && !low && !entry_failed[p] && cycle < entry_start + entry_length + READY_EDGE) begin
           late.push_back(p);
@@ -2133,18 +2161,16 @@ module mcr_top_tb;
     end
 
     // one line for the ports that share a phase
+    while (early.size() > 0) begin
+      first = early[0];
+      ports = phase_group(early);
+      fail($sformatf("rst_n of %0d edges, phase %0d: port%s rx_ready %b tx_ready %b at E0+%0d, low before E0+%0d",
+                     entry_length, entry_phase[first], ports, entry_early_rx[first], entry_early_tx[first],
+                     entry_early[first], entry_edge[first]));
+    end
     while (late.size() > 0) begin
       first = late[0];
-      count = 0;
-      ports = "";
-      for (int i = late.size() - 1; i >= 0; i--)
-        if (entry_phase[late[i]] == entry_phase[first]) begin
-          ports = $sformatf(" %0d%s", late[i], ports);
-          late.delete(i);
-          count++;
-        end
-      if (count > 1)
-        ports = {"s", ports};
+      ports = phase_group(late);
       fail($sformatf("rst_n of %0d edges, phase %0d: port%s rx_ready %b tx_ready %b at E0+%0d, not low from E0+%0d",
                      entry_length, entry_phase[first], ports, rx_ready[first], tx_ready[first], cycle - entry_start,
                      entry_edge[first]));
@@ -2177,6 +2203,7 @@ module mcr_top_tb;
       entry_fall[p] = -1;
       entry_edge[p] = -1;
       entry_failed[p] = 0;
+      entry_early[p] = -1;
     end
     rst_n = 0;
     wait_cycles(length);
