@@ -64,14 +64,6 @@ under Known gaps.
    * - top 92 and 105, ``mcr_port_tx_gearbox`` delay stage reset
      - The delay that each port selects is fixed by its slot phase (2 for even ports, 0
        for odd ones), and the mutated stage is never selected.
-   * - port 8, ``mcr_port_clocks`` sets ``mac_reset`` on a rising ``clk_mac`` edge
-     - The ``clk_mac`` domain enters reset at another edge after ``rst_n`` falls. In the
-       phase where ``rst_n`` reaches the partition on a rising ``clk_mac`` edge, the
-       readies, ``tx_valid`` and ``rx_credit`` fall 4 ``clk_core`` edges earlier (5 after
-       a minimum-length pulse, whose release re-phases the divider first). The
-       specification gives the edge at which the readies rise, not the one at which they
-       fall, and the release sets ``mac_reset`` and re-phases the divider either way, so
-       the rise and every later output are unchanged.
    * - port 26, ``mcr_port_rx_check`` ``beat_number[2]`` stuck at 1
      - Words 1 to 3, 5 to 7, 9 to 11 and 13 to 15 reach the write stage with 16 added
        to their index. Staging reads only bits 3 to 0 of it, so only the count of words
@@ -89,14 +81,19 @@ under Known gaps.
      - The limit is never loaded in a reachable cycle, so only its power-up value
        shows, and signoff starts every register at all ones.
 
-Port 8 first survived in a later run of the partition (28 of 30 and 17 of 20 caught,
-both passing). The mutation was then made by hand in a copy of the RTL, with the
-``mac_edge_reset`` assertion taken out, because signoff's netlist has none. All 12 runs
-pass on it. Traced against the RTL as written, test=reset_sweep differs only at the fall
-of the MAC outputs after its two resets in that phase (at cycle 0 of the release instead
-of cycle 5). In test=resets the readies fall at the fifth edge that samples ``rst_n``
-low instead of the ninth, and the bench's MAC then draws its random traffic differently,
-so the later streams cannot be compared.
+Partition mutant 8 (``mcr_port_clocks`` sets ``mac_reset`` on a rising ``clk_mac``
+edge) survived two later runs, since the bench checked only the rise of the readies after
+reset. The readies fall at the first rising ``clk_mac`` edge from the fourth edge after
+``rst_n`` is sampled low (Massif-MCR interface, Clocks and resets), and the reset entries
+of test=reset_sweep now fail where they fall before it. Under the mutant they fall at E0+3
+in one phase, and signoff's run (``--only lock,design,bench,mutants`` on the partition,
+commit 39e6040) caught it there:
+
+::
+
+    BENCH ERROR at cycle 58780: rst_n of 5 edges, phase 3: ports 0 1 2 3 4 5 6 7 rx_ready 0 tx_ready 0 at E0+3, low before E0+7
+
+That run caught 29 of 30 mutants and 17 of 20 control mutants.
 
 Top survivor 12 was run through the cycle-agreement check (``make cycle-agreement``)
 with the condition inverted in a copy of ``mcr_regs``, against the netlists of this
@@ -125,6 +122,9 @@ Known gaps
   flit, which Massif-MCR interface, Receive rules defines (only the words that arrived
   are written). The bench tests the partition through the top, whose ports do not show
   it, so it needs a check at the partition's own ports.
+* The fall edge of the readies is checked only at the reset entries of test=reset_sweep.
+  The other resets of reset_sweep and those of test=resets check only the rise, and the
+  fall of ``tx_valid`` and ``rx_credit`` at reset entry is not checked.
 
 * R10 (a bit that changes in a bank) has no test yet.
 * The top's own clock mux reaches no top output in shift mode, so its ``scan_clk``
