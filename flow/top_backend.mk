@@ -68,11 +68,29 @@ $(top)/eco6.done: $(top)/eco5.done FORCE
 $(top)/eco.done: $(top)/eco6.done FORCE
 	$(call eco_session,eco,shift,fast,hold,$(top)/eco_func_fast2.odb,$(top)/eco.odb)
 
+# The clk_half delay line set on the last session's extraction, each corner measured in a
+# session of its own, then the line's input net routed by the ECO's route step
+# (flow/mcr_top/half_line.tcl).
+half_route = LEVEL=mcr_top BUILD_DIR=$(top) MODE=func CORNER=slow ECO_STEP=$(1) ECO_INPUT=$(2) \
+	ECO_DESTROY=$(top)/half_destroy.txt ECO_ROUTED=$(top)/half_routed.odb ECO_REPORTS=$(top)/half.odb \
+	OUTPUT=$(top)/half.odb openroad -no_init -no_splash -threads $(THREADS) -exit flow/mcr_top/eco_route.tcl
+$(top)/half.done: $(top)/eco.done FORCE
+	$(call stage,mcr_top,half,$< flow/mcr_top/half_line.tcl flow/mcr_top/eco_route.tcl flow/mcr_top/eco_common.tcl \
+	  flow/clock_arrival.tcl $(top_inputs),$(top)/half.odb,\
+	  rm -f $(top)/half.odb.stop && \
+	  $(foreach corner,slow fast,HALF_STEP=measure CORNER=$(corner) SPEF=$(top)/eco.odb.spef \
+	    $(call openroad,mcr_top,mcr_top/half_line.tcl,$(top)/eco.odb,$(top)/half_line_$(corner).txt) &&) \
+	  HALF_STEP=edit CORNER=slow HALF_DESTROY=$(top)/half_destroy.txt \
+	    $(call openroad,mcr_top,mcr_top/half_line.tcl,$(top)/eco.odb,$(top)/half_edit.odb) && \
+	  $(call half_route,route,$(top)/half_edit.odb) && \
+	  if [ -f $(top)/half.odb.stop ]; then echo "half_line: route stopped at $$(cat $(top)/half.odb.stop)"; exit 1; fi && \
+	  $(call half_route,finish,$(top)/half_routed.odb))
+
 # Final database, netlist, DEF, abstract and parasitics, and the GDS with the partition's GDS
 # merged in. The SRAMs have no layout in the kit and stay empty cells.
-$(top)/final.done: $(top)/eco.done FORCE
+$(top)/final.done: $(top)/half.done FORCE
 	$(call stage,mcr_top,final,$< flow/final.tcl $(top_inputs) $(port)/final.gds,$(top)/final.gds,\
-	  $(call openroad,mcr_top,final.tcl,$(top)/eco.odb,$(top)/final.odb) && \
+	  $(call openroad,mcr_top,final.tcl,$(top)/half.odb,$(top)/final.odb) && \
 	  python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
 	    --output $(top)/final.lyt --lef-files $(kit_lefs) \
 	    $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef \
@@ -87,7 +105,7 @@ stitch-mcr_top: $(top)/stitch.done ;
 cts-mcr_top: $(top)/cts.done ;
 global-mcr_top: $(top)/global.done ;
 route-mcr_top: $(top)/route.done ;
-eco-mcr_top: $(top)/eco.done ;
+eco-mcr_top: $(top)/half.done ;
 final-mcr_top: $(top)/final.done ;
 
 # Clock arrivals and clock-net wires of a routed top: the placement estimate that the tree's
