@@ -95,7 +95,7 @@ date,level,stage,build,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_a
 2026-12-27,mcr_top,global,x15d (full14's placed top; tree stage with the trunk routed first and clk_half split between the corners; six threads),-27.94,-66.26,-15.74,0,,,,2026-12-27-trunk-route.rst (after the global stage's repairs; full14 -74.81 ps; -372.27 ps before the repairs)
 2026-12-27,mcr_top,global,full15 (make -j2 RECORD=--record signoff on a clean clone of commit d9d1004),-27.94,-66.26,-15.74,0,,,,2026-12-27-trunk-route.rst (the same figures as x15d at twelve threads)
 2026-12-27,mcr_top,eco,x15e (full14's first ECO database; far_sinks alone in func at SS; the far sink moved to an earlier leaf),-28.65,-226.35,-3.31,,0,,,2026-12-27-trunk-route.rst (on the session's extraction; the register's clock at 552.0 ps late arrival with 20.2 ps of slew)
-2026-12-27,mcr_top,eco,x15e (full14's first ECO database; far_sinks alone in func at SS; the far sink's buffer fed by its leaf's input net, now only where no near leaf serves),-42.89,-511.78,-3.31,,0,,,2026-12-27-trunk-route.rst (on the session's extraction; the register at 630.4 ps; its leaf's sibling leaves 5 to 15 ps later)
+2026-12-27,mcr_top,eco,x15e (full14's first ECO database; far_sinks alone in func at SS; the far sink's buffer fed by its leaf's input net; now only where no near leaf serves),-42.89,-511.78,-3.31,,0,,,2026-12-27-trunk-route.rst (on the session's extraction; the register at 630.4 ps; its leaf's sibling leaves 5 to 15 ps later)
 2026-12-27,mcr_top,global,x15f (full15's second tree stage with the trunk at the default rule; repair_design inside the incremental route; eight threads),-22.54,-42.34,-85.70,0,,,,2026-12-27-trunk-route.rst (after the repairs; hold on the global-route estimate; 28 minutes against over an hour in repair_design alone outside the incremental route)
 2026-12-28,mcr_port,signoff,full18 (make -j2 RECORD=--record signoff on a clean clone of commit 5fa9829; twelve threads),19.37,0,7.24,,0,3149.0,21181,2026-12-28-crossing-edges.rst (SIGNOFF PASS; setup at SS in func; hold at FF in shift)
 2026-12-28,mcr_top,global,full18 (clean clone of commit 5fa9829; trunk routed first; repairs inside the incremental route),20.52,0.00,-9.91,0,,,,2026-12-28-crossing-edges.rst (after the repairs; -371.18 ps before them)
@@ -112,3 +112,14 @@ date,level,stage,build,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_a
 2026-12-28,mcr_top,route,full20,,,,0,0,6182.6,,2026-12-28-register-tree.rst (21 iterations; 5733 s)
 2026-12-28,mcr_top,eco,full20 (seven sessions),-29.36,-116.94,8.26,,0,,,2026-12-28-register-tree.rst (setup after eco5 at SS; hold after the last session at FF in shift)
 2026-12-28,mcr_top,global,full21 (full20's stitched database; tree stage of commit 692d1b2),-355.98,-79028.73,-33.26,0,,,,2026-12-28-register-tree.rst (first route before the repairs; stopped with DPL-0036 in repair_design)
+2026-12-29,mcr_top,global,x22 (full21's tree database; global stage again; four threads),,,,,,,,2026-12-29-reset-entry.rst (stopped with DPL-0036 in repair_design)
+2026-12-29,mcr_top,global,x22b (tree stage of commit c99fd98 on full21's stitched database; four threads),-449.5,-76872.7,-39.7,0,,,,2026-12-29-reset-entry.rst (first route; -25.3 ps at 5 endpoints after repair_design and the first setup repair; stopped there)
+2026-12-29,mcr_port,signoff,full22 (make -j2 RECORD=--record signoff on a clean clone of commit 412c5c3; twelve threads; first partition),31.3,0,8.1,,0,,,2026-12-29-reset-entry.rst (SIGNOFF FAIL on electrical slew; u_write_stage/net263)
+2026-12-29,mcr_port,route,full22 (route stage of commit a19f561),29.5,0,,0,,,,2026-12-29-reset-entry.rst (945 s)
+2026-12-29,mcr_port,signoff,full22 (ECO stage of commit e429283; 7848 s),31.24,0,9.41,,0,3158.1,21390,2026-12-29-reset-entry.rst (SIGNOFF PASS; 26 checks)
+2026-12-29,mcr_top,global,full22,-50.28,-201.64,-41.44,0,,,,2026-12-29-reset-entry.rst (after the setup repair on the new route; 2052 s)
+2026-12-29,mcr_top,route,full22,0.34,0,0.45,0,0,6069.6,,2026-12-29-reset-entry.rst (extraction at SS; 0 violations after 5 iterations; 2353 s)
+2026-12-29,mcr_top,eco,full22 (seven sessions),4.73,0,9.29,,0,,,2026-12-29-reset-entry.rst (setup after eco5 at SS; hold after the last session at FF in shift)
+2026-12-29,mcr_top,signoff,full22 (before the half stage),4.71,0,4.72,,0,6206.0,44394,2026-12-29-reset-entry.rst (SIGNOFF OPEN; 27 checks passing; open on port_buffers; flat timing FAIL on three items)
+2026-12-29,mcr_top,half,full22 (stage of commit a3a2eeb by hand; two delay cells out),4.71,0,44.75,,0,,,2026-12-29-reset-entry.rst (extraction at SS)
+2026-12-29,mcr_top,signoff,full22 (after the stage half),4.71,0,4.72,,0,6205.8,44392,2026-12-29-reset-entry.rst (SIGNOFF OPEN; 27 checks passing; open on port_buffers; flat timing FAIL on clk_core skew and shift hold)

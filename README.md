@@ -12,57 +12,46 @@ crossbars, the replication engine, the buffer control and the AXI4-Lite register
 
 ![mcr_top routed, M1 to M7: partitions on the south edge, bank pairs from both ends and the group table in the north band](runs/mcr_top-final.png)
 
-The picture shows full20's final top, drawn by `flow/gds_picture.py` from its GDS.
+The picture shows full22's final top, drawn by `flow/gds_picture.py` from its GDS.
 
 ## Status
 
-The design is **not signed off**. The RTL changed after full14 in these ways:
+The partition is signed off (SIGNOFF PASS). The top is **not signed off**: its sign-off
+reads SIGNOFF OPEN, with 27 checks passing and `electrical` open on the 'tool:' row of
+`port_buffers` alone, and the project's own flat timing fails on two items (see Open
+items). Both levels come from the clean build full22 (`make -j2 RECORD=--record signoff`
+on a clean clone of commit 412c5c3, brought forward by `git pull` between stages to
+commit a3a2eeb, twelve threads; `runs/2026-12-29-reset-entry.rst`). The RTL changed after
+full14 in these ways:
 
 * The AXI4-Lite block takes an access only while its valids are high.
 * Every `clk_core` signal that a divided clock samples (the register block's answers,
   `mac_reset`, `credit_request` and the TX hold flags) changes only on a core edge at
   which that clock does not rise, as RTL assertions check, and `mac_reset` is also set on
   the release edge, so that four-state simulation leaves reset with it known.
+* `mac_reset` is set from the partition's pin register as well as from its reset
+  register, so the port's `clk_mac` registers are in reset at the first `clk_mac` edge
+  at which its core is, and the readies fall there.
 * The group-table access is registered on `clk_core` before the macros.
 
-The crossing-skew report now fails where a crossing ends at an SRAM, and `make
-cycle-agreement` holds the RTL and the synthesized netlists to the same outputs cycle by
-cycle.
+The crossing-skew report fails where a crossing ends at an SRAM, `make cycle-agreement`
+holds the RTL and the synthesized netlists to the same outputs cycle by cycle, and
+test=reset_sweep checks the readies at reset entry in every `clk_mac` phase.
 
-The clean build full20 (this commit's RTL, twelve threads) signed the partition off
-(SIGNOFF PASS, 26 checks, setup +22.1 ps, hold +0.4 ps) and took the top through every
-stage to its final database (`runs/2026-12-28-register-tree.rst`). The global stage ends
-with a new global route of the repaired netlist and a setup repair on it, since the guides
-of the earlier incremental routes crossed the group-table macros on M6 and the detailed
-route of full18 did not converge on them. full20's detailed route left no violation after
-21 iterations. After its ECO chain the top read setup -29.4 ps at SS and hold +8.3 ps at
-FF on the sessions' own extractions. Its sign-off (run with `--record`) is SIGNOFF FAIL
-with 25 checks passing. Setup misses by 28.9 ps at 6 of 14,001 endpoints at SS, clock slew
-reads 64.4 ps (limit 60 ps) at 2 register clock pins at TT, and `port_buffers` stays open
-on its 'tool:' row. Hold meets at every corner in both modes, so the two hold rows that
-full14 needed were removed, and the slew rows were added to `signoff/pending`.
-
-About 144 ps of the worst setup path is `clk_core` skew between the two halves of the
-register tree, whose branch across group-table macro 0 detours when it is routed with the
-signals. Routing the tree's nets above its leaves with the trunk (trial x20c) brought the
-leaf inputs' spread from 124 ps to 30 ps on extraction, but in full21 the global stage
-then stopped with DPL-0036 in `repair_design`, so that change is not in the flow.
-
-The last whole build with a top sign-off before full20 is full14, on the earlier RTL. The partition signs off (SIGNOFF
-PASS, 26 checks). The top is SIGNOFF OPEN with 26 checks passing, among them `levels`,
-`clocks`, DRC, LVS, routing, IR drop, power, the 24 gate-level runs, equivalence, RTL and
-mutants. It is open on slack (setup -68.5 ps at SS at 20 endpoints, hold -0.8 ps and
--4.8 ps at FF) and on the 'tool:' row of `port_buffers`. Of the project's own scripts,
-flat timing and the crossing-skew report fail, and the others pass.
-
-The hand ECO chain x1h, whose last sessions the make rule's chain now follows, read setup
--10.0 ps at one endpoint and hold -0.4 ps and -5.3 ps at FF in a sign-off that failed only
-on a pending row that it asked to remove and on an earlier build's recorded figures.
+In full22 the partition signed off with setup +31.2 ps and hold +9.4 ps. The top's tree
+stage routes the register tree's upper nets with the partition trunk, its detailed route
+left no violation after 5 iterations (2,353 s), and its seven ECO sessions ended at setup
++4.7 ps at SS. The stage `half` then took two cells out of the `clk_half` delay line, which
+brought the `clk_half` crossing skew in flat timing from 89.7 ps to 45.1 ps at SS (12.4 ps
+to 35.4 ps at FF). Its sign-off reads setup +4.7 ps at SS and hold +4.7 ps at its worst corner
+(shift at SS), clock slew 50.6 ps at its worst pin, IR drop 0.94%, and DRC and LVS pass.
 
 ## Runs
 
 | run | what was built | record |
 |---|---|---|
+| full22 | `make -j2 RECORD=--record signoff` on a clean clone of commit 412c5c3, brought forward by `git pull` between stages to commit a3a2eeb (its stage `half` run by hand with the committed script), twelve threads: both levels to GDS and sign-off, own scripts | `runs/2026-12-29-reset-entry.rst` |
+| x22, x22b | x22: full21's global stage again on its tree database (all 119 upper nets of the register tree routed with the trunk), stopped with DPL-0036; x22b: the tree stage of commit c99fd98 (the 55 nets above the leaves' input nets) and the global stage on full21's stitched database up to its first setup repair; by hand at four threads | `runs/2026-12-29-reset-entry.rst` |
 | full18 | `make -j2 RECORD=--record signoff` on a clean clone of commit 5fa9829, twelve threads: the partition signed off, the top stopped in its detailed route | `runs/2026-12-28-crossing-edges.rst` |
 | x18a | full18's global database routed again from the start, then three detailed-route iterations, by hand at twelve threads | `runs/2026-12-28-crossing-edges.rst` |
 | x18b | the global stage of commit dfd58a6 (new route at its end) on full18's tree, by hand at three threads | `runs/2026-12-28-crossing-edges.rst` |
@@ -81,7 +70,7 @@ on a pending row that it asked to remove and on an earlier build's recorded figu
 | second floorplan | build `s6`, made from commit d23f7e0 on with the scripts and settings of commit 25293ec, both levels routed and signed off | `runs/2026-12-25-second-floorplan.rst` |
 
 Every run is listed in `runs/runs.csv`. The last recorded sign-off figures stand in
-`runs/signoff.csv`, both levels' from full20.
+`runs/signoff.csv`, both levels' from full22.
 
 ## Targets and results
 
@@ -91,33 +80,33 @@ sign-off's extraction.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| TX and RX rate, workload run | 100% | 100% and 100% at both levels | full14 |
+| TX and RX rate, workload run | 100% | 100% and 100% at both levels | full22 |
 | lookup latency | 6 cycles, all children together | 5 cycles by the pipeline, RTL assertion of 6 holds | every bench run |
 | release latency | 6 cycles | 3 cycles by the pipeline, RTL assertion of 6 holds | every bench run |
-| partition size | about 20,000 cells | 19,643 synthesized, 21,001 placed | full20 |
-| top size | 31,000 logic cells planned (about 19,000 in the requirements) | 32,930 synthesized, 30,530 logic, 41,545 placed | full14 (synthesized), second floorplan |
-| outline | 4:1, at most 95,000 um2 | 616.19 x 153.63 um, 94,666 um2, 4.01:1 | second floorplan, full14 |
-| partition outline and start utilization | 58%, at most 5,600 um2 | 64.37 x 84.24 um, 5,422 um2, 57.98% (61.68% routed) | second floorplan |
-| channels between partitions | 12 um | 11.66 um | second floorplan |
-| top rows before the tree, every region | 45% | 37.1% worst (gap of bank pair 4) | second floorplan |
-| SLVT share | 35% | top 6.4%, whole design 1.3%, partition 0% | s9h, second floorplan (partition) |
-| partition sign-off | SIGNOFF PASS | PASS with setup +22.1 ps, hold +0.4 ps (SS, shift), DRC and LVS clean | full20 |
-| partition power and IR drop | 1.0% drop | 11.03 mW, 0.12% | full20 |
-| top sign-off | SIGNOFF PASS | FAIL, 25 checks passing, failed on setup and clock slew, open on `port_buffers` | full20 |
-| top setup | 0 | -28.9 ps at 6 of 14,001 endpoints | full20 |
-| top hold | 0 | met at every corner in both modes | full20 |
-| top global route | no overflow | none in any of the global stage's four routes | full20 |
-| top detailed route, DRC, LVS | no violation | 0 violations after 21 iterations, DRC and LVS pass | full20 |
-| top static IR drop | 2% | 1.31% (passes in full14) | second floorplan, full14 |
-| slew | 320 ps | no pin over at any corner in either mode | full14 |
-| clock slew | 60 ps | top 64.4 ps at 2 of 4,975 pins at TT, partition passes (44.8 ps at TT) | full20, second floorplan |
-| port registers from the mean arrival | 47 ps | passes at both levels (partition 36.2 ps, top 6.8 ps) | full14, s8 |
-| `clk_core` insertion, flat | 600 ps | 735.3 ps at one register, the others up to about 640 ps (s8 617.5 ps) | full14, s8 |
-| divided clocks' insertion, flat | 700 ps | `clk_mac` 637.4 to 669.2 ps, `clk_half` 558.4 ps | full14 |
-| skew in a domain, flat | 100 ps | `clk_core` 199.6 ps, 146.7 ps at FF (s8 96.8 ps) | full14, s8 |
-| crossing skew | 50 ps | 38.9 ps (31.0 ps at FF) in every partition and 33.8 ps (74.5 ps at FF) at `clk_half` in `make crossing-skew`, 62.2 to 84.4 ps at the scan-out pairs of `u_port4` to `u_port7` in flat timing | full14 |
-| top scan chains | 8, chain k through partition k | 8 chains pass the shift simulation of the final netlist | full14 |
-| line and branch coverage | 90% | passes at both levels (partition 99.7% and 99.6%) | full14, second floorplan |
+| partition size | about 20,000 cells | 19,621 synthesized, 21,390 placed | full22 |
+| top size | 31,000 logic cells planned (about 19,000 in the requirements) | 33,110 synthesized, 30,734 logic, 44,392 placed | full22 |
+| outline | 4:1, at most 95,000 um2 | 615.92 x 153.63 um, 94,624 um2, 4.01:1 | full22 |
+| partition outline and start utilization | 58%, at most 5,600 um2 | 64.37 x 84.24 um, 5,422 um2 (second floorplan), 57.95% (62.12% placed) | second floorplan, full22 |
+| channels between partitions | 12 um | 11.93 um | full22 |
+| top rows before the tree, every region | 45% | 40.6% worst (gap of bank pair 3) | full22 |
+| SLVT share | 35% | top 4.1%, whole design 0.9%, partition 0% | full22 |
+| partition sign-off | SIGNOFF PASS | PASS with setup +31.2 ps, hold +9.4 ps, DRC and LVS clean | full22 |
+| partition power and IR drop | 1.0% drop | 11.04 mW, 0.12% | full22 |
+| top sign-off | SIGNOFF PASS | OPEN, 27 checks passing, open only on `port_buffers` (a 'tool:' row) | full22 |
+| top setup | 0 | +4.7 ps at SS | full22 |
+| top hold | 0 | +4.7 ps (shift at SS), met at every corner in both modes | full22 |
+| top global route | no overflow | none in any of the global stage's routes | full22 |
+| top detailed route, DRC, LVS | no violation | 0 violations after 5 iterations, DRC and LVS pass | full22 |
+| top static IR drop | 2% | 0.94% | full22 |
+| slew | 320 ps | no pin over at any corner in either mode, at both levels | full22 |
+| clock slew | 60 ps | top 50.6 ps, partition 32.3 ps (TT) | full22 |
+| port registers from the mean arrival | 47 ps | partition 30.0 ps, top 19.2 ps (`clk_core`) | full22 |
+| `clk_core` insertion, flat | 600 ps | 577.8 ps | full22 |
+| divided clocks' insertion, flat | 700 ps | `clk_mac` 597.9 to 606.1 ps, `clk_half` 510.7 ps | full22 |
+| skew in a domain, flat | 100 ps | `clk_core` 122.3 ps, 80.1 ps at FF, `clk_half` 7.9 ps, `clk_mac` 31.7 ps | full22 |
+| crossing skew | 50 ps | 30.7 ps at SS and FF in every partition, `clk_half` 45.1 ps (35.4 ps at FF) in flat timing after the stage `half` (89.7 ps and 12.4 ps before it) | full22 |
+| top scan chains | 8, chain k through partition k | 8 chains pass the shift simulation of the final netlist | full22 (before the stage `half`) |
+| line and branch coverage | 90% | top 99.9% and 99.8%, partition 99.7% and 99.6% | full22 |
 
 ## Repository layout
 
@@ -149,7 +138,7 @@ command, which is the project's sign-off and is required. `make model` needs Deb
 | `make report-mcr_port report-mcr_top` | both levels through detailed placement, with timing, overflow and cut reports |
 | `make final-mcr_port scan-test-mcr_port` | the partition to GDS, netlist, SPEF, LEF and Liberty, and the scan shift simulation |
 | `make cts-mcr_top global-mcr_top route-mcr_top final-mcr_top` | the top's chains, trees (the partition trunk routed first on M6 and M7) and hold repair, global route with repair on its parasitics, detailed route and GDS, on the routed partition's views |
-| `make eco-mcr_top` | the top's ECO on its routed database in seven sessions, each a stage of its own and each on the extraction of the one before (listed below) |
+| `make eco-mcr_top` | the top's ECO on its routed database in seven sessions, each a stage of its own and each on the extraction of the one before, and the `clk_half` line set on the last extraction (listed below) |
 | `make correlate-mcr_top BUILD=build/s6 RC_RUN=s6` | the top's wire capacitance per layer fitted on a routed top, written to `flow/mcr_top/layer_rc.tcl` (by hand, never in a build) |
 | `make correlate-clock-mcr_top BUILD=...` | clock arrivals and clock-net wires of a routed top, the tree stage's estimate against the extraction (by hand, never in a build) |
 | `make -j2 signoff` | both levels to GDS, `signoff run` on each, the own scripts with their failing cases, and the hand-off views |
@@ -171,7 +160,10 @@ The seven ECO sessions run in this order:
 5. Hold at FF in `func` and in `shift` again.
 
 Each session routes again only the nets that it changed and those of scan flops near a
-change, each route in an openroad process of its own. `clock_leaves` runs only where a
+change, each route in an openroad process of its own. The stage `half` then takes cells
+out of the middle of the `clk_half` delay line where that lowers the crossing skew between
+`clk_core` and `clk_half` over both corners, each corner measured on the last session's
+extraction in a session of its own, and routes the line's input net again. `clock_leaves` runs only where a
 session names it.
 
 Each OpenROAD session of the flow takes `THREADS` threads (12 in the Makefile, 4 in CI).
@@ -185,49 +177,41 @@ check then fails.
 
 Each miss below stands in `signoff/pending` under the key given in parentheses.
 
-* Top setup misses by 28.9 ps at 6 of 14,001 endpoints in full20
-  (`mcr_top:slack:setup/func/SS`), from bank column 0 through the lane chain of all eight
-  bank columns to port column 7. About 144 ps of that path is `clk_core` skew between the
-  halves of the register tree. Top hold meets at every corner in both modes in full20, so
-  its two rows were removed.
-* Top clock slew reads 64.4 ps (limit 60 ps) at TT at 2 of 4,975 register clock pins in
-  full20 (`mcr_top:clocks:slew/func/TT`, `mcr_top:clocks:slew/shift/TT`), the worst at
-  `bank_column[6].u_bank_column/_1379_/CLK`. The ECO step `far_sinks` buffers only pins
-  over 80 ps at SS.
 * Sign-off's `port_buffers` at the top reads each partition as a black box and counts the
   4,200 MAC ports, which meet only their partition's pin, as ports without a buffer
-  (`mcr_top:electrical:port_buffers`). The row is a 'tool:' row, and
-  `checks/port_buffers.tcl` stands in for the item. It holds each MAC port to its
-  partition's pin and that pin to a buffer in the final netlists.
-* Flat `clk_core` insertion is 735.3 ps (limit 600 ps) and flat skew 199.6 ps (limit
-  100 ps) in full14 (`flat_timing`). The trunk, balanced on its placement estimate, was
-  routed on M4 and M5 with detours and reached the partitions 80 ps late. The tree stage
-  now routes the trunk first on M6 and M7 and balances on its extraction, which x15d
-  took through global route.
-* Crossing skew at `clk_half` is 74.5 ps at FF in full14's crossing-skew report (74.0 ps
-  in `flat_timing`), because the `clk_half` line balanced at SS came 55 ps early at FF. The
-  tree stage now splits the line between the corners, and x15d's tree stage reads 48 ps at FF.
-* Sign-off reads 209 ps of domain skew in the partition (second floorplan,
+  (`mcr_top:electrical:port_buffers`). The row is a 'tool:' row, tried again on full22's
+  final top with the same result, and `checks/port_buffers.tcl` stands in for the item. It
+  holds each MAC port to its partition's pin and that pin to a buffer in the final
+  netlists, and passes on full22.
+* Flat timing of full22 fails on two items (`flat_timing`). Flat `clk_core` skew reads
+  122.3 ps at SS (limit 100 ps, 80.1 ps at FF), whose earliest and latest registers have
+  not yet been read. Hold in shift at FF misses by 16.0 ps at 31 `axi_rdata` outputs,
+  whose budget counts from a register of mean `scan_clk` arrival, which timed flat is a
+  partition register. Sign-off of the top with the partitions' models meets hold at every
+  corner.
+* Sign-off reads 212.7 ps of domain skew in the partition (full22,
   `skew_divider_mcr_port`), because it counts the `clk_mac` divider among the `clk_core`
   sinks. Massif-MCR specification, Clock tree and budgets leaves the divider out, as flat
   timing does.
 
-These are open without a sign-off row, since no sign-off has run on them:
+These are open without a sign-off row:
 
-* The register tree's branch across group-table macro 0 takes about 144 ps of skew into
-  the worst setup path (full20's global stage). Its fix (x20c) stopped full21's global
-  stage with DPL-0036 and is not in the flow.
 * Mutants that change specified behaviour and have no test yet: the top's survivor 1 (a
   cell's owner bit) and the partition's survivor 26 (a beat index bit), both listed under
-  Known gaps in `runs/2026-12-24-mutants.rst`.
+  Known gaps in `runs/2026-12-24-mutants.rst`, with the checks that read only the rise of
+  the readies after reset.
+* In shift mode at FF the partition's `clk_mac` registers behind the MAC pins get their
+  clock about 42 ps after the partition's reference register (full22), so the ECO's
+  shift session adds 194 hold buffers there. Its detailed route then
+  takes 21 iterations. The cause in
+  the partition's tree has not been mended.
 * Global route by layer resistance is not in the flow (`global_route_options` is empty).
   On x1 it took setup before the repairs from -427.2 ps to -131.1 ps, but the repairs'
   incremental route then stopped with GRT-0183 in four runs, a fault of the global router
   that was fixed after this machine's OpenROAD was built.
-* A whole build takes longer than a working session. full14 ran over two sessions, each
-  invocation of make going on from the finished stages. In full20 the partition took 42
-  minutes, the top's global stage 42 minutes, its detailed route 96 minutes and its seven
-  ECO sessions 20 to 27 minutes each.
+* A whole build takes longer than a working session. In full22 the partition took about
+  2.6 hours, 7,848 s of it in its ECO stage, the top's global stage 34 minutes, its detailed route 39
+  minutes and its seven ECO sessions 18 to 27 minutes each.
 
 The closed items are these:
 
@@ -235,7 +219,7 @@ The closed items are these:
   six runs pass, and `make model-broken`, seven broken rules caught).
 * RTL and testbench of both levels at full size, with mutants, coverage and R10.
 * The second floorplan, held to its targets by CI on the placed partition's views.
-* The top's route, DRC, LVS, IR drop, slew, clock slew and 24 gate-level runs (full14),
+* The top's route, DRC, LVS, IR drop, slew, clock slew, setup, hold and 24 gate-level runs (full22),
   and hold at the partitions' MAC inputs, whose arcs the partition's model takes from
   its own paths.
 * The top's size, judged against the planned 31,000 logic cells by the own size check. The
