@@ -202,7 +202,14 @@ Setup reads +4.7 ps at SS and hold +4.7 ps (shift at SS), +15.0 ps (func at FF) 
 +9.2 ps (shift at FF), as before. The project's own flat timing on the new sign-off's
 extraction read the ``clk_half`` crossing at 45.1 ps at SS and 35.4 ps at FF, against the
 expected 39.9 ps, and fails on two items: ``clk_core`` skew 122.3 ps at SS and hold in
-shift at FF -16.0 ps at the same 31 ``axi_rdata`` outputs.
+shift at FF -16.0 ps at the same 31 ``axi_rdata`` outputs. A flat session at SS that
+listed every register's late ``clk_core`` arrival (the divider registers left out, as the
+check does) puts the skew between the levels: the top's 4,904 registers arrive at 455.5 to
+520.4 ps (the earliest in ``u_ctrl/u_alloc``) and the partitions' 28,840 at 551.1 to
+577.8 ps (the latest in ``u_rx_gearbox``). The tree stage's balance had the partitions
+24.4 ps after the top's mean on its estimate (472.1 against 447.7 ps), so the trunk or the
+partitions' own insertion comes out later on the extraction than the balance assumed,
+which has not yet been traced.
 
 The partition was signed off again in the same make run, on the bench of commit 39e6040
 (SIGNOFF PASS, 26 checks, the same figures). Its mutant survivors are now 26, 92, 102 and

@@ -184,8 +184,9 @@ Each miss below stands in `signoff/pending` under the key given in parentheses.
   holds each MAC port to its partition's pin and that pin to a buffer in the final
   netlists, and passes on full22.
 * Flat timing of full22 fails on two items (`flat_timing`). Flat `clk_core` skew reads
-  122.3 ps at SS (limit 100 ps, 80.1 ps at FF), whose earliest and latest registers have
-  not yet been read. Hold in shift at FF misses by 16.0 ps at 31 `axi_rdata` outputs,
+  122.3 ps at SS (limit 100 ps, 80.1 ps at FF). The top's registers arrive at 455.5 to
+  520.4 ps and the partitions' at 551.1 to 577.8 ps, where the tree stage balanced the
+  partitions on its estimate 24.4 ps after the top's mean. Hold in shift at FF misses by 16.0 ps at 31 `axi_rdata` outputs,
   whose budget counts from a register of mean `scan_clk` arrival, which timed flat is a
   partition register. Sign-off of the top with the partitions' models meets hold at every
   corner.
