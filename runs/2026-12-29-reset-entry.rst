@@ -214,3 +214,7 @@ which has not yet been traced.
 The partition was signed off again in the same make run, on the bench of commit 39e6040
 (SIGNOFF PASS, 26 checks, the same figures). Its mutant survivors are now 26, 92, 102 and
 108, and mutant 8 is caught by test=reset_sweep.
+
+``make crossing-skew`` on the new final database passed: 30.7 ps in every partition and
+45.1 ps at SS and 35.8 ps at FF at the top's ``clk_half`` crossing (89.8 ps and 12.9 ps
+before the stage ``half``), with no crossing that ends at an SRAM.

@@ -104,8 +104,8 @@ sign-off's extraction.
 | `clk_core` insertion, flat | 600 ps | 577.8 ps | full22 |
 | divided clocks' insertion, flat | 700 ps | `clk_mac` 597.9 to 606.1 ps, `clk_half` 510.7 ps | full22 |
 | skew in a domain, flat | 100 ps | `clk_core` 122.3 ps, 80.1 ps at FF, `clk_half` 7.9 ps, `clk_mac` 31.7 ps | full22 |
-| crossing skew | 50 ps | 30.7 ps at SS and FF in every partition, `clk_half` 45.1 ps (35.4 ps at FF) in flat timing after the stage `half` (89.7 ps and 12.4 ps before it) | full22 |
-| top scan chains | 8, chain k through partition k | 8 chains pass the shift simulation of the final netlist | full22 (before the stage `half`) |
+| crossing skew | 50 ps | `make crossing-skew`: 30.7 ps at SS and FF in every partition, `clk_half` 45.1 ps (35.8 ps at FF), passing; flat timing 45.1 ps (35.4 ps at FF) after the stage `half`, 89.7 ps and 12.4 ps before it | full22 |
+| top scan chains | 8, chain k through partition k | 8 chains pass the shift simulation of the final netlist | full22 |
 | line and branch coverage | 90% | top 99.9% and 99.8%, partition 99.7% and 99.6% | full22 |
 
 ## Repository layout
